@@ -1,0 +1,745 @@
+===================================
+Vostok-DCV interface specification
+===================================
+
+Vostok-DCV is reached through four interfaces: the ingest port from the
+time-of-flight front end, the host link in each direction, and the two gate
+outputs. The host link carries every setting in and every spectrum and status
+word out as in-band packets, so the block has no register bus. Settings take
+effect only as whole packets, and status is read back as a packet. How the
+block works inside is described in the Vostok-DCV specification.
+
+
+Ports
+=====
+
+Resets are active low. A port whose clock column names a clock is sampled or
+driven on that clock's rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 18 42
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 8.510 ns (117.5 MHz)
+   * - ``clk_acq``
+     - in
+     - 1
+     -
+     - acquisition clock, 12.5 ns (80 MHz)
+   * - ``clk_gate``
+     - in
+     - 1
+     -
+     - gate clock, 25.0 ns (40 MHz)
+   * - ``clk_link``
+     - in
+     - 1
+     -
+     - link clock, 20.0 ns (50 MHz)
+   * - ``rst_por_n``
+     - in
+     - 1
+     - asynchronous
+     - power-on reset of the whole block
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - core domain reset
+   * - ``rst_acq_n``
+     - in
+     - 1
+     - asynchronous
+     - acquisition domain reset
+   * - ``rst_gate_n``
+     - in
+     - 1
+     - asynchronous
+     - gate domain reset
+   * - ``rst_link_n``
+     - in
+     - 1
+     - asynchronous
+     - link domain reset
+   * - ``ing_data``
+     - in
+     - 32
+     - ``clk_acq``
+     - two 16-bit intensities. Word ``k`` of an extraction holds channel
+       ``2k`` in bits 15:0 and channel ``2k + 1`` in bits 31:16
+   * - ``ing_valid``
+     - in
+     - 1
+     - ``clk_acq``
+     - ``ing_data`` holds a word. There is no ready, and every valid word is
+       taken or ignored
+   * - ``ing_last``
+     - in
+     - 1
+     - ``clk_acq``
+     - marks the fourth word of an extraction
+   * - ``lnk_rx_data``
+     - in
+     - 32
+     - ``clk_link``
+     - received word
+   * - ``lnk_rx_valid``
+     - in
+     - 1
+     - ``clk_link``
+     - the host offers ``lnk_rx_data``
+   * - ``lnk_rx_ready``
+     - out
+     - 1
+     - ``clk_link``
+     - the block takes a word at this edge
+   * - ``lnk_tx_data``
+     - out
+     - 32
+     - ``clk_link``
+     - transmitted word
+   * - ``lnk_tx_valid``
+     - out
+     - 1
+     - ``clk_link``
+     - the block offers ``lnk_tx_data``
+   * - ``lnk_tx_ready``
+     - in
+     - 1
+     - ``clk_link``
+     - the host takes a word at this edge
+   * - ``gate_open``
+     - out
+     - 1
+     - ``clk_gate``
+     - ion gate open, registered
+   * - ``gate_extract``
+     - out
+     - 1
+     - ``clk_gate``
+     - one-cycle extraction pulse, registered
+   * - ``stop_req_core``, ``stop_req_acq``, ``stop_req_gate``,
+       ``stop_req_link``
+     - in
+     - 1 each
+     - asynchronous
+     - level. High requests that the domain's clock be held
+   * - ``stop_ack_core``, ``stop_ack_acq``, ``stop_ack_gate``,
+       ``stop_ack_link``
+     - out
+     - 1 each
+     - the domain's free-running clock
+     - high while the domain's clock is held, registered
+   * - ``core_busy``
+     - out
+     - 1
+     - ``clk_link``
+     - the core has work for the current or ending run, registered
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in shift mode. Holds every synchronized reset inactive and opens
+       every root clock gate
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 in shift mode
+   * - ``scan_in``
+     - in
+     - 8
+     - scan shift clock
+     - chain inputs, unused until scan is inserted
+   * - ``scan_out``
+     - out
+     - 8
+     - scan shift clock
+     - chain outputs, 0 until scan is inserted
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0.
+
+
+Ingest port
+===========
+
+The front end answers each ``gate_extract`` pulse with one extraction of four
+words, with ``ing_last`` on the fourth. A word with ``ing_valid`` low is
+ignored. The words of one extraction need not be in consecutive cycles, but
+an extraction must be complete before the next one starts.
+
+An extraction ends at its fourth word or at a word with ``ing_last``, whichever
+comes first. It is kept only when ``ing_last`` comes with the fourth word.
+Otherwise it is dropped and counted as one dropped extraction, and the next
+word starts a new extraction.
+
+Words that arrive while the acquisition side is outside a run, or in reset,
+are ignored and not counted.
+
+
+Host link
+=========
+
+Handshake
+---------
+
+A word moves in either direction at a rising edge of ``clk_link`` at which
+valid and ready are both high.
+
+``lnk_rx_ready`` is high whenever the link domain is out of reset and its
+clock is not held, because the parser takes one word in every cycle.
+
+``lnk_tx_valid`` is high while a word is waiting to be sent, except in the
+cycle after an accepted data word, while the link domain is in reset and while
+its clock is held. A word leaves the transmit FIFO only at an accepted
+handshake. The word on ``lnk_tx_data`` stays the same until it is accepted,
+also while ``lnk_tx_valid`` is forced low. A data word is therefore sent at
+most every second cycle.
+
+The stop masks follow the link clock enable cycle by cycle. After a stop
+request, the controller clears the clock enable at edge 3 (counted from the
+first edge that samples the request), ``lnk_rx_ready`` and ``lnk_tx_valid``
+fall right after it, and edge 4 is the first held edge. After a restart
+request, the enable is set at edge 3, the masks lift after it, and edge 4 is
+the first passed edge. The masks are therefore low in every cycle whose closing
+edge is held, and in no other cycle on account of the stop. A host that keeps
+running on the free-running ``clk_link`` loses or repeats no word.
+
+``rst_link_n`` and ``rst_por_n`` pull both signals low as soon as they are
+asserted. They are asynchronous to ``clk_link``, so a reset asserted inside the
+setup window of an edge at which a word is accepted can leave the host and the
+block disagreeing about that word. Assert the link reset away from the rising
+edge of ``clk_link`` to avoid this.
+
+Receive words
+-------------
+
+Bit 31 of every received word tells a header from a payload word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Word
+     - Bits
+     - Field
+   * - header
+     - 31
+     - 1
+   * -
+     - 30:27
+     - opcode
+   * -
+     - 26:0
+     - operand
+   * - payload
+     - 31
+     - 0
+   * -
+     - 30:0
+     - payload field
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 12 58
+
+   * - Opcode
+     - Name
+     - Payload words
+     - Operand or payload
+   * - 1
+     - ``SET_PATTERN``
+     - 3
+     - payload 0 bits 30:0 hold sequence elements 0 to 30, payload 1 bits
+       30:0 hold elements 31 to 61, payload 2 bit 0 holds element 62
+   * - 2
+     - ``SET_TIMING``
+     - 0
+     - bits 15:0 bin width in gate cycles, bits 19:16 extractions per bin
+       minus 1, bits 23:20 stretch (extra open bins)
+   * - 3
+     - ``SET_WEIGHT``
+     - 0
+     - bits 26:24 channel, bits 20:16 shift ``s``, bits 15:0 weight ``w``
+   * - 4
+     - ``SET_CEILING``
+     - 1
+     - payload 0 bits 30:0 ceiling
+   * - 5
+     - ``SET_ITERATIONS``
+     - 0
+     - bits 3:0 iterations, 1 to 15
+   * - 6
+     - ``RUN``
+     - 0
+     - bit 0 is 1 to start a run and 0 to stop it
+   * - 7
+     - ``READ_STATUS``
+     - 0
+     - none
+
+Operand and payload bits that the table does not name should be 0 and are
+ignored. A packet takes effect only when its last word has arrived, which for a
+packet without payload is its header.
+
+Receive errors
+--------------
+
+Each error below discards its packet and adds 1 to ``packet_errors``, and
+nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Outcome
+   * - opcode 0 or 8 to 15
+     - header discarded
+   * - payload word outside a packet
+     - word discarded, counted for every such word, except while the parser
+       hunts after a link reset
+   * - header before the previous packet's payload is complete
+     - the unfinished packet is discarded and counted, and the new header
+       starts a packet
+   * - ``SET_*`` packet while the run state is not idle
+     - the whole packet is received and discarded, counted once
+   * - ``SET_TIMING`` with bin width below 8 x extractions per bin
+     - discarded
+   * - ``SET_ITERATIONS`` with 0
+     - discarded
+   * - ``RUN`` start while the run state is not idle
+     - discarded
+
+A ``RUN`` stop while the run state is idle or draining is ignored and is not an
+error. The run state and the bin width rule are checked when the packet's last
+word arrives.
+
+Transmit words
+--------------
+
+Bit 31 of every transmitted word tells a header or trailer from a data word.
+Every packet is a header, its data words and a trailer. A status packet is
+sent only between packets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Word
+     - Bits
+     - Field
+   * - spectrum header
+     - 31
+     - 1
+   * -
+     - 30:28
+     - 1
+   * -
+     - 27
+     - 1 if the frame is incomplete
+   * -
+     - 26:25
+     - pair ``k`` (channels ``2k`` and ``2k + 1``)
+   * -
+     - 24:16
+     - 0
+   * -
+     - 15:0
+     - frame number. The first frame of a run is 0, and every later frame,
+       discarded or not, takes the next number, modulo 2^16
+   * - spectrum data
+     - 31
+     - 0
+   * -
+     - 30:0
+     - clipped estimate ``x'``
+   * - status header
+     - 31
+     - 1
+   * -
+     - 30:28
+     - 2
+   * -
+     - 27:8
+     - 0
+   * -
+     - 7:0
+     - 21, the number of status words
+   * - status word
+     - 31
+     - 0
+   * -
+     - 30:0
+     - see Status words
+   * - trailer
+     - 31
+     - 1
+   * -
+     - 30:28
+     - 3
+   * -
+     - 27:1
+     - 0
+   * -
+     - 0
+     - 1 if the packet was cut short (abort), 0 otherwise
+
+A spectrum packet carries 504 data words in bin order, channel A before
+channel B: bin 0 A, bin 0 B, bin 1 A and so on to bin 251 B. The four pairs of
+a frame are sent in order 0 to 3. A spectrum packet that is cut short by a
+core reset has fewer data words and an abort trailer.
+
+
+Configuration fields
+====================
+
+Every field is held in the link domain and cleared only by the power-on reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 8 20 34
+
+   * - Field
+     - Set by
+     - Bits
+     - Reset value
+     - Range
+   * - sequence, elements 0 to 62
+     - ``SET_PATTERN``
+     - 63
+     - all 0 (the gate never opens)
+     - any
+   * - bin width
+     - ``SET_TIMING``
+     - 16
+     - 400
+     - 8 x extractions per bin to 65,535 gate cycles
+   * - extractions per bin minus 1
+     - ``SET_TIMING``
+     - 4
+     - 0 (one extraction)
+     - 0 to 15
+   * - stretch
+     - ``SET_TIMING``
+     - 4
+     - 0
+     - 0 to 15 bins
+   * - weight ``w`` of channels 0 to 7
+     - ``SET_WEIGHT``
+     - 16 each
+     - 1
+     - 0 to 65,535, unsigned
+   * - shift ``s`` of channels 0 to 7
+     - ``SET_WEIGHT``
+     - 5 each
+     - 0
+     - 0 to 31
+   * - ceiling
+     - ``SET_CEILING``
+     - 31
+     - 0x7FFFFFFF
+     - 0 to 2^31 - 1
+   * - iterations
+     - ``SET_ITERATIONS``
+     - 4
+     - 8
+     - 1 to 15
+
+A run start is accepted with any committed configuration, the reset values
+included.
+
+
+Status
+======
+
+Status fields
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 20 44
+
+   * - Field
+     - Bits
+     - Reset value
+     - Meaning
+   * - run state
+     - 2
+     - 0
+     - 0 idle, 1 starting, 2 running, 3 draining
+   * - last end cause
+     - 4
+     - 7 (``POR``)
+     - cause of the last run end, codes 1 to 7 below
+   * - ``frames_completed``
+     - 31
+     - 0
+     - frames whose four pairs have all been sent
+   * - ``frames_discarded``
+     - 31
+     - 0
+     - frames discarded as overruns, at a run end or inside a gap of dropped
+       extractions
+   * - ``frames_incomplete``
+     - 31
+     - 0
+     - frames deconvolved with extractions missing
+   * - ``extractions_dropped``
+     - 31
+     - 0
+     - extractions dropped on a full FIFO or as malformed
+   * - ``packet_errors``
+     - 31
+     - 0
+     - receive errors
+
+The counters saturate at 2^31 - 1. The open frame and the deconvolution lost
+to a core reset are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Code
+     - End cause
+     - Recorded when
+   * - 1
+     - ``HOST_STOP``
+     - a ``RUN`` stop packet ends the run
+   * - 2
+     - ``CORE_RESET``
+     - ``rst_core_n`` is seen during a run
+   * - 3
+     - ``ACQ_RESET``
+     - ``rst_acq_n`` is seen during a run
+   * - 4
+     - ``GATE_RESET``
+     - ``rst_gate_n`` is seen during a run
+   * - 5
+     - ``ACQ_STOP``
+     - the acquisition clock is stopped during a run
+   * - 6
+     - ``DROP_LIMIT``
+     - a beat with a saturated drop count reached the core
+   * - 7
+     - ``POR``
+     - power-on reset, before any run has ended
+
+Status words
+------------
+
+A ``READ_STATUS`` packet is answered with a status packet of 21 words. Bit 31
+of every status word is 0, and bits that the table does not name are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Contents
+   * - 0
+     - bits 1:0 run state, bits 7:4 last end cause, bit 8 ``core_busy``
+   * - 1
+     - ``frames_completed``
+   * - 2
+     - ``frames_discarded``
+   * - 3
+     - ``frames_incomplete``
+   * - 4
+     - ``extractions_dropped``
+   * - 5
+     - ``packet_errors``
+   * - 6
+     - ``LANES``, the number of correlator lanes
+   * - 7
+     - sequence elements 0 to 30 in bits 30:0
+   * - 8
+     - sequence elements 31 to 61 in bits 30:0
+   * - 9
+     - sequence element 62 in bit 0
+   * - 10
+     - timing, in the ``SET_TIMING`` operand layout
+   * - 11
+     - ceiling in bits 30:0
+   * - 12
+     - iterations in bits 3:0
+   * - 13 to 20
+     - shift in bits 20:16 and weight in bits 15:0 of channels 0 to 7
+
+
+Clock control and gate outputs
+==============================
+
+``stop_req_<domain>`` and ``stop_ack_<domain>`` form a four-phase handshake for
+each domain. ``stop_ack`` rises with the first held edge after the request and
+falls with the first passed edge after the request is withdrawn. The
+cycle-by-cycle timing is given in the Vostok-DCV specification, section Stop
+handshake. A domain reset opens the domain's clock gate and clears its
+``stop_ack``, and a request that is still high after the reset is taken again.
+
+``core_busy`` is high from an accepted ``RUN`` start until the run has ended
+and its last spectrum word has entered the transmit crossing. Do not request a
+core stop while ``core_busy`` is high.
+
+``gate_open`` is high in the open bins of the expanded pattern during a run.
+``gate_extract`` is a one-cycle pulse for every extraction. Both are low
+outside a run and during a gate reset. While ``clk_gate`` is held both keep
+their values, so a stop in an extraction cycle stretches that pulse until the
+restart.
+
+
+Crossing beats
+==============
+
+These beats are internal. They are given here because the bench checks the
+crossings beat by beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Beat
+     - Bits
+     - Field
+   * - extraction (140 bits)
+     - 127:0
+     - intensities, channel ``c`` in bits ``16c + 15`` to ``16c``
+   * -
+     - 139:128
+     - extractions dropped since the previous pushed beat, saturating at
+       4,095
+   * - transmit (35 bits)
+     - 31:0
+     - word
+   * -
+     - 32
+     - first
+   * -
+     - 33
+     - last
+   * -
+     - 34
+     - event. The word is then an event, which the framer consumes and never
+       sends
+
+For every pair the core pushes a beat with ``first`` that carries the
+spectrum header, then 504 data beats with ``last`` on the final one. The
+framer sends the trailer after every ``last``.
+
+An event word holds its code in bits 31:28 and a value in bits 27:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 26 42
+
+   * - Code
+     - Event
+     - Value
+     - Effect in the link domain
+   * - 1
+     - ``FRAME_DONE``
+     - 0
+     - ``frames_completed`` + 1, after the last word of the frame's fourth
+       pair
+   * - 2
+     - ``FRAME_DISCARDED``
+     - bit 0 is 1 for an overrun, 0 for any other discard
+     - ``frames_discarded`` + 1
+   * - 3
+     - ``DROPPED``
+     - number of extractions
+     - ``extractions_dropped`` + value
+   * - 4
+     - ``RUN_END``
+     - cause (6, ``DROP_LIMIT``)
+     - the run ends with that cause
+   * - 5
+     - ``CORE_RESTART``
+     - 0
+     - a spectrum packet that is open is closed at once with an abort trailer
+   * - 6
+     - ``FRAME_INCOMPLETE``
+     - 0
+     - ``frames_incomplete`` + 1
+
+No event is lost. While the transmit FIFO is full, events wait in the core.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - ingest update and deconvolver read of ``y`` on one frame store SRAM
+     - The ingest update wins and the read waits. The deconvolver receives
+       ``y`` in request order.
+   * - two updates of one bin back to back
+     - The second adds to the sum of the first. Whether it is stalled or
+       forwarded is free, and no sum is lost.
+   * - a frame closes while the deconvolver holds the other buffer
+     - The new frame is discarded as an overrun and the same buffer is filled
+       again.
+   * - configuration packet during a run, starting or draining
+     - Rejected, counted once in ``packet_errors``. The configuration is
+       unchanged.
+   * - ``RUN`` stop against a run that is starting or running
+     - The run ends with ``HOST_STOP``. The open frame is discarded, a
+       deconvolution in progress finishes and is sent, and ``core_busy``
+       falls once the run has drained.
+   * - several end events in one link cycle
+     - The run ends once. Which of the causes is recorded is free.
+   * - a header before the previous packet is complete
+     - The unfinished packet is discarded and counted once, and the header
+       starts a new packet.
+   * - a receive packet against ``rst_link_n``
+     - The packet is discarded. After the reset the parser discards payload
+       words, uncounted, until a header, and the next packet is accepted.
+   * - ``READ_STATUS`` during a spectrum packet
+     - The status packet is sent after the spectrum packet's trailer.
+   * - a second ``READ_STATUS`` before the first is answered
+     - One status packet answers both.
+   * - an event consumed while a status packet is sent
+     - Whether the packet shows it is free.
+   * - a domain or power-on reset against a crossing transfer
+     - The beat is pushed or popped whole or not at all.
+   * - a core stop during a run
+     - Extractions beyond the four in the FIFO are dropped and counted. The
+       core keeps its position, and the frames concerned are marked
+       incomplete. A saturated count ends the run with ``DROP_LIMIT``.
+   * - an acquisition stop during a run
+     - The run ends with ``ACQ_STOP``. The partial extraction is dropped and
+       the open frame is discarded.
+   * - a gate stop during a run
+     - The run continues and the sequencer resumes where it stopped.
+   * - a link stop against a word on the host link
+     - No word moves on a held edge, as described in Handshake.
+   * - a link stop during a run
+     - The run continues. The deconvolver stalls on a full transmit FIFO and
+       later frames may be overruns.
+   * - a stop request against a domain reset
+     - The reset opens the clock gate. A request still high after the reset
+       is taken four cycles later.
+   * - a full extraction FIFO against a new extraction
+     - The extraction is dropped and counted, and the next beat carries the
+       count.
+   * - a full transmit FIFO against a spectrum word
+     - The deconvolver stalls until there is room.
+   * - an ingest word outside a run
+     - Ignored and not counted.
+   * - an acquisition, gate or core reset during a run
+     - The run ends with that reset's cause. See the Vostok-DCV
+       specification, section What each reset alone does.
