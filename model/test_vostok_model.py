@@ -166,15 +166,34 @@ def test_two_extractions_per_bin():
     assert (result.frames_completed, result.frames_discarded, result.frames_incomplete) == (1, 0, 0)
 
 
-def test_drop_across_frame_end():
-    beats = [beat(1)] * 250 + [beat(7, 5)]
+def test_drop_inside_frame_zeroes_skipped_bins():
+    beats = [beat(9)] * (2 * BINS) + [beat(8)] * (2 * BINS) + [beat(1)] * 5 + [beat(7, 4)] + [beat(3)] * 494
+    result = model.accumulate(beats, 2)
+    assert [(frame.number, frame.incomplete, frame.extractions) for frame in result.frames] == [
+        (0, False, 504),
+        (1, False, 504),
+        (2, True, 500),
+    ]
+    bins = result.frames[2].bins
+    assert [bins[index] for index in range(6)] == [[2] * 8, [2] * 8, [1] * 8, [0] * 8, [7] * 8, [6] * 8]
+    assert bins[251] == [6] * 8
+    assert (result.frames_completed, result.frames_discarded, result.frames_incomplete) == (3, 0, 1)
+    assert result.extractions_dropped == 4
+
+
+def test_drop_across_frame_end_zeroes_skipped_bins():
+    beats = [beat(9)] * BINS + [beat(8)] * BINS + [beat(1)] * 250 + [beat(7, 5)]
     result = model.accumulate(beats, 1)
-    assert [(frame.number, frame.incomplete, frame.extractions) for frame in result.frames] == [(0, True, 250)]
-    bins = result.frames[0].bins
+    assert [(frame.number, frame.incomplete, frame.extractions) for frame in result.frames] == [
+        (0, False, 252),
+        (1, False, 252),
+        (2, True, 250),
+    ]
+    bins = result.frames[2].bins
     assert bins[249] == [1] * 8
-    assert bins[250] == [None] * 8
-    assert bins[251] == [None] * 8
-    assert (result.frames_completed, result.frames_discarded, result.frames_incomplete) == (1, 1, 1)
+    assert bins[250] == [0] * 8
+    assert bins[251] == [0] * 8
+    assert (result.frames_completed, result.frames_discarded, result.frames_incomplete) == (3, 1, 1)
     assert result.extractions_dropped == 5
 
 
@@ -183,7 +202,7 @@ def test_drop_skips_whole_frame():
     result = model.accumulate(beats, 1)
     assert [(frame.number, frame.incomplete, frame.extractions) for frame in result.frames] == [(0, True, 10), (2, True, 242)]
     bins = result.frames[1].bins
-    assert [bins[index][0] for index in (9, 10, 11, 251)] == [None, 2, 3, 3]
+    assert [bins[index][0] for index in (0, 9, 10, 11, 251)] == [0, 0, 2, 3, 3]
     assert (result.frames_completed, result.frames_discarded, result.frames_incomplete) == (2, 1, 2)
     assert result.extractions_dropped == 504
 
@@ -196,12 +215,12 @@ def test_drop_limit_ends_run():
     assert (result.frames_discarded, result.extractions_dropped) == (1, 4095)
 
 
-def test_overrun_refills_buffer_and_stale_bins_remain():
+def test_overrun_discards_frame_and_skipped_bins_read_zero():
     beats = [beat(1)] * BINS + [beat(2)] * BINS + [beat(3)] * BINS + [beat(4)] * 100 + [beat(5, 152)]
     result = model.accumulate(beats, 1, deconvolver_busy=lambda number: number == 1)
     assert [(frame.number, frame.incomplete) for frame in result.frames] == [(0, False), (2, False), (3, True)]
     assert [result.frames[1].bins[index][0] for index in (0, 251)] == [3, 3]
-    assert [result.frames[2].bins[index][0] for index in (0, 99, 100, 251)] == [4, 4, 1, 1]
+    assert [result.frames[2].bins[index][0] for index in (0, 99, 100, 251)] == [4, 4, 0, 0]
     assert (result.frames_completed, result.frames_discarded, result.frames_incomplete, result.overruns) == (3, 2, 1, 1)
 
 
@@ -286,7 +305,7 @@ def test_spectrum_packet_is_bin_major():
 def test_status_packet_at_reset():
     words = model.status_packet(model.Config())
     assert len(words) == 23
-    assert words[:8] == [0xA0000015, 0x70, 0, 0, 0, 0, 0, 32]
+    assert words[:8] == [0xA0000015, 0x70, 0, 0, 0, 0, 0, 16]
     assert words[8:15] == [0, 0, 0, 0x00000190, 0x7FFFFFFF, 8, 1]
     assert words[15:] == [1] * 7 + [0xB0000000]
 

@@ -11,7 +11,7 @@ BINS = 252
 ELEMENTS = 63
 CHANNELS = 8
 PAIRS = 4
-LANES = 32
+LANES = 16
 MAX_STRETCH = 15
 MAX_EXTRACTIONS_PER_BIN = 16
 MIN_EXTRACTION_SPACING = 8
@@ -142,18 +142,25 @@ class RunResult:
     end_cause: int = 0
 
 
+def empty_bins():
+    return [[0] * CHANNELS for _ in range(BINS)]
+
+
 def accumulate(beats, extractions_per_bin, deconvolver_busy=lambda number: False):
     if not 1 <= extractions_per_bin <= MAX_EXTRACTIONS_PER_BIN:
         raise ValueError(f"extractions per bin {extractions_per_bin} outside 1..16")
     positions = BINS * extractions_per_bin
-    buffers = [[[None] * CHANNELS for _ in range(BINS)] for _ in range(2)]
     result = RunResult()
-    state = {"fill": 0, "number": 0, "position": 0, "written": set(), "incomplete": False, "extractions": 0}
+
+    # Start every frame at zero
+    # The frame store writes zeros into the bins that drops pass over, so a skipped bin never shows an earlier
+    # frame from the same buffer. Accumulating into fresh zeros gives the same frames.
+    state = {"number": 0, "position": 0, "bins": empty_bins(), "incomplete": False, "extractions": 0}
 
     def start_next_frame():
         state["number"] += 1
         state["position"] = 0
-        state["written"] = set()
+        state["bins"] = empty_bins()
         state["incomplete"] = False
         state["extractions"] = 0
 
@@ -164,11 +171,9 @@ def accumulate(beats, extractions_per_bin, deconvolver_busy=lambda number: False
             result.frames_discarded += 1
             result.overruns += 1
         else:
-            bins = [list(channels) for channels in buffers[state["fill"]]]
-            result.frames.append(Frame(state["number"], bins, state["incomplete"], state["extractions"]))
+            result.frames.append(Frame(state["number"], state["bins"], state["incomplete"], state["extractions"]))
             result.frames_completed += 1
             result.frames_incomplete += state["incomplete"]
-            state["fill"] ^= 1
         start_next_frame()
 
     for intensities, drop_count in beats:
@@ -195,12 +200,8 @@ def accumulate(beats, extractions_per_bin, deconvolver_busy=lambda number: False
 
         # Add the extraction into its bin
         bin_index = state["position"] // extractions_per_bin
-        stored = buffers[state["fill"]][bin_index]
-        if bin_index in state["written"]:
-            buffers[state["fill"]][bin_index] = [(old + new) & MASK32 for old, new in zip(stored, intensities)]
-        else:
-            buffers[state["fill"]][bin_index] = list(intensities)
-            state["written"].add(bin_index)
+        stored = state["bins"][bin_index]
+        state["bins"][bin_index] = [(old + new) & MASK32 for old, new in zip(stored, intensities)]
         state["extractions"] += 1
         state["position"] += 1
 
@@ -279,20 +280,13 @@ def deconvolve(frame, pattern, weight, shift, ceiling, iterations):
     return [int(value) for value in estimate]
 
 
-def channel_column(bins, channel):
-    column = [channels[channel] for channels in bins]
-    if None in column:
-        raise ValueError(f"channel {channel} bin {column.index(None)} was never written in this buffer")
-    return column
-
-
 def deconvolve_frame(bins, config, progress=None):
     pattern = config.pattern
     spectra = []
     for pair in range(PAIRS):
         estimates = []
         for channel in (2 * pair, 2 * pair + 1):
-            frame = channel_column(bins, channel)
+            frame = [channels[channel] for channels in bins]
             estimates.append(deconvolve(frame, pattern, config.weights[channel], config.shifts[channel],
                                         config.ceiling, config.iterations))
         if progress:

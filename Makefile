@@ -1,0 +1,65 @@
+# Vostok-DCV build
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+WORK = build/orfs
+RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
+SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
+
+.PHONY: all model bench mutants synth floorplan place-global place cts route finish \
+        check-floorplan early ci signoff clean
+
+all: place
+
+# Reference model
+model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place-global:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# Floorplan and scan targets on the globally placed database
+check-floorplan: place-global
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+
+# Constraints and taps on the placed database
+early: place-global
+	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# What CI runs on every landing
+ci: model bench check-floorplan early
+
+# Whole sign-off from a clean checkout
+signoff: finish
+	$(SIGNOFF)
+
+clean:
+	rm -rf build/orfs build/signoff

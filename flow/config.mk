@@ -1,0 +1,74 @@
+# Vostok-DCV flow settings
+
+export DESIGN_NAME = vostok_dcv
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# Sources
+export VERILOG_FILES = rtl/vostok_pkg.sv $(filter-out rtl/vostok_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/func.sdc
+
+# SRAM views from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# Corners
+# Timing repair works on both corners, and synthesis maps against the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# Outline
+# The core area of the L is the one number to set. The bounding box is 1.3:1 and the notch at the
+# lower left takes 40% of its width by 45% of its height.
+export L_CORE_AREA_UM2 ?= 3561500
+export BLOCK_ASPECT = 1.3
+export NOTCH_WIDTH = 0.40
+export NOTCH_HEIGHT = 0.45
+export CORE_MARGIN = 10
+OUTLINE := $(shell tclsh flow/outline.tcl $(L_CORE_AREA_UM2) $(BLOCK_ASPECT) $(NOTCH_WIDTH) $(NOTCH_HEIGHT) $(CORE_MARGIN))
+export DIE_AREA = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+export NOTCH_AREA = $(wordlist 9,12,$(OUTLINE))
+
+# Floorplan
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = flow/make_tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = flow/floorplan.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_PLACE_HALO = 20 20
+export SRAM_CHANNEL = 100
+
+# Scan replacement and power grid
+export PRE_PDN_TCL = flow/scan_replace.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/clock_gates.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# Clock tree
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
