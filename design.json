@@ -89,7 +89,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stops",
+      "+test=resets",
+      "+test=min_resets",
+      "+test=config",
+      "+test=overflow",
+      "+test=tx_stalls",
+      "+test=busy",
+      "+test=acq_stop",
+      "+test=golden",
+      "+test=link_stop",
+      "+test=between_runs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,8 @@ Findings
        locked file cannot be mended later. The 31,000-cell target is held by
        the project's own count at the first synthesis, where ``LANES`` is set
        to come nearest it, and stands in the table of targets against results.
+       The first synthesis counted 65,339 logic cells at 32 lanes, so
+       ``LANES`` is 16.
      - logic cells per module at the first synthesis, recorded with the runs
    * - R6
      - Extractions were filed by count alone. A 10 us core stop at 16
@@ -92,7 +94,10 @@ Findings
      - serious
      - The flip-flops that carry each crossing's push, pop and write data
        take the domain reset on a clock edge, so a transfer happens whole or
-       not at all. C4 deepens this.
+       not at all. C4 deepens this. The cancel still relies on the order in
+       which the reset reaches the assertion synchronizer and the FIFO's
+       write stage inputs, which is to be bounded by a timing constraint
+       (Vostok-DCV specification, section Known limits).
      - ``min_resets``, and the crossing reset structure check, seen to fail
        once on a planted case
    * - R8
@@ -164,7 +169,8 @@ Findings
      - serious
      - An acquisition stop during a run ends the run with its own cause. The
        acquisition side drops the partial extraction at its first edge after
-       the restart, and the open frame is discarded.
+       the restart, and the open frame is discarded. The run drains only after
+       that restart, so ``core_busy`` stays high until then.
      - ``acq_stop``
    * - C4
      - The push and data flip-flops took reset on a clock edge, but the logic

@@ -177,13 +177,35 @@ words, with ``ing_last`` on the fourth. A word with ``ing_valid`` low is
 ignored. The words of one extraction need not be in consecutive cycles, but
 an extraction must be complete before the next one starts.
 
-An extraction ends at its fourth word or at a word with ``ing_last``, whichever
-comes first. It is kept only when ``ing_last`` comes with the fourth word.
-Otherwise it is dropped and counted as one dropped extraction, and the next
-word starts a new extraction.
+An extraction is kept only when ``ing_last`` comes with its fourth word. The
+other cases are handled as follows, and each malformed extraction counts as
+one dropped extraction.
 
-Words that arrive while the acquisition side is outside a run, or in reset,
-are ignored and not counted.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ``ing_last`` on the first, second or third word
+     - The extraction is dropped at that word, and the next word starts a new
+       extraction.
+   * - fourth word without ``ing_last``
+     - The extraction is dropped at that word. Later words are discarded,
+       uncounted, up to and including the next word with ``ing_last``, and
+       the word after it starts a new extraction.
+   * - a complete extraction while the extraction FIFO is full
+     - The extraction is dropped and counted.
+   * - any word at the first ``clk_acq`` edge after a stop of the
+       acquisition clock during a run
+     - Ignored. The acquisition side leaves the run at that edge, and the
+       partial extraction is dropped uncounted.
+   * - words while the acquisition side is outside a run or in reset
+     - Ignored and not counted.
+
+A run start clears the word position and the drop count. The count of dropped
+extractions travels in the next extraction that is kept, so drops after the
+last kept extraction of a run are not reported.
 
 
 Host link
@@ -199,11 +221,14 @@ valid and ready are both high.
 clock is not held, because the parser takes one word in every cycle.
 
 ``lnk_tx_valid`` is high while a word is waiting to be sent, except in the
-cycle after an accepted data word, while the link domain is in reset and while
-its clock is held. A word leaves the transmit FIFO only at an accepted
-handshake. The word on ``lnk_tx_data`` stays the same until it is accepted,
-also while ``lnk_tx_valid`` is forced low. A data word is therefore sent at
-most every second cycle.
+cycle after an accepted word, while the link domain is in reset and while its
+clock is held. The one-cycle gap follows every accepted word, whether spectrum
+header, data, trailer or status word, so at most one word is sent every second
+cycle. While a spectrum packet streams, ``lnk_tx_data`` and ``lnk_tx_valid``
+come straight from the head of the transmit FIFO, and a word leaves the FIFO
+only at an accepted handshake. Trailers and status packets come from the
+framer. An offered word stays on ``lnk_tx_data`` until it is accepted, also
+while ``lnk_tx_valid`` is forced low.
 
 The stop masks follow the link clock enable cycle by cycle. After a stop
 request, the controller clears the clock enable at edge 3 (counted from the
@@ -289,7 +314,10 @@ Bit 31 of every received word tells a header from a payload word.
 
 Operand and payload bits that the table does not name should be 0 and are
 ignored. A packet takes effect only when its last word has arrived, which for a
-packet without payload is its header.
+packet without payload is its header. It takes effect at the second rising
+edge of ``clk_link`` after the edge that accepts that word. A ``SET_PATTERN``
+or ``SET_TIMING`` packet then starts the expansion of the gate pattern, and a
+run start waits for it (Vostok-DCV specification, section Gate pattern).
 
 Receive errors
 --------------
@@ -488,8 +516,8 @@ Status fields
    * - ``frames_discarded``
      - 31
      - 0
-     - frames discarded as overruns, at a run end or inside a gap of dropped
-       extractions
+     - frames discarded as overruns, at a run end, or skipped whole by a drop
+       count
    * - ``frames_incomplete``
      - 31
      - 0
@@ -504,7 +532,8 @@ Status fields
      - receive errors
 
 The counters saturate at 2^31 - 1. The open frame and the deconvolution lost
-to a core reset are not counted.
+to a core reset are not counted, and neither are the core events that were
+still waiting in the core.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +589,7 @@ of every status word is 0, and bits that the table does not name are 0.
    * - 5
      - ``packet_errors``
    * - 6
-     - ``LANES``, the number of correlator lanes
+     - ``LANES``, the number of correlator lanes, which is 16
    * - 7
      - sequence elements 0 to 30 in bits 30:0
    * - 8
@@ -587,8 +616,10 @@ cycle-by-cycle timing is given in the Vostok-DCV specification, section Stop
 handshake. A domain reset opens the domain's clock gate and clears its
 ``stop_ack``, and a request that is still high after the reset is taken again.
 
-``core_busy`` is high from an accepted ``RUN`` start until the run has ended
-and its last spectrum word has entered the transmit crossing. Do not request a
+``core_busy`` rises at the edge at which a ``RUN`` start packet takes effect,
+the second rising edge of ``clk_link`` after the edge that accepts its header.
+It falls once the run has drained, after the last spectrum word and the last
+core event of the run have entered the transmit crossing. Do not request a
 core stop while ``core_busy`` is high.
 
 ``gate_open`` is high in the open bins of the expanded pattern during a run.
@@ -653,11 +684,13 @@ An event word holds its code in bits 31:28 and a value in bits 27:0.
        pair
    * - 2
      - ``FRAME_DISCARDED``
-     - bit 0 is 1 for an overrun, 0 for any other discard
+     - 1 for an overrun, 0 for the open frame at a run end, 2 for a frame
+       skipped whole by a drop count
      - ``frames_discarded`` + 1
    * - 3
      - ``DROPPED``
-     - number of extractions
+     - number of extractions, summed over the beats since the last
+       ``DROPPED`` event
      - ``extractions_dropped`` + value
    * - 4
      - ``RUN_END``
@@ -672,7 +705,16 @@ An event word holds its code in bits 31:28 and a value in bits 27:0.
      - 0
      - ``frames_incomplete`` + 1
 
-No event is lost. While the transmit FIFO is full, events wait in the core.
+Events wait in the core until the transmit FIFO has room, with one counter
+for each kind of frame event and a running total of drops, and a waiting event
+goes into the FIFO ahead of spectrum words. Events may therefore fall between
+the words of a spectrum packet, and the framer consumes them there without
+sending anything. Waiting events enter the FIFO by kind, not in the order in
+which they arose: ``CORE_RESTART``, ``RUN_END``, ``DROPPED``,
+``FRAME_DISCARDED`` (overrun, open, skipped), ``FRAME_INCOMPLETE``,
+``FRAME_DONE``. When an event counter reaches 128 or the drop total reaches
+2^27, the frame store stops taking extractions until the events have left. No
+event is lost except to a core reset.
 
 
 Where requests meet
@@ -688,8 +730,10 @@ Where requests meet
      - The ingest update wins and the read waits. The deconvolver receives
        ``y`` in request order.
    * - two updates of one bin back to back
-     - The second adds to the sum of the first. Whether it is stalled or
-       forwarded is free, and no sum is lost.
+     - The frame store takes one beat at a time, so the second waits until
+       the first is written and then adds to its sum. No sum is lost.
+   * - a drop count that passes bins with no extraction in the frame
+     - Those bins are written with zeros and read as 0 by the deconvolver.
    * - a frame closes while the deconvolver holds the other buffer
      - The new frame is discarded as an overrun and the same buffer is filled
        again.
@@ -700,14 +744,25 @@ Where requests meet
      - The run ends with ``HOST_STOP``. The open frame is discarded, a
        deconvolution in progress finishes and is sent, and ``core_busy``
        falls once the run has drained.
-   * - several end events in one link cycle
-     - The run ends once. Which of the causes is recorded is free.
+   * - several end causes in one link cycle
+     - The run ends once and records the first cause in this order: host
+       stop, core reset, acquisition reset, gate reset, acquisition stop,
+       ``RUN_END`` from the core.
    * - a header before the previous packet is complete
      - The unfinished packet is discarded and counted once, and the header
        starts a new packet.
    * - a receive packet against ``rst_link_n``
-     - The packet is discarded. After the reset the parser discards payload
-       words, uncounted, until a header, and the next packet is accepted.
+     - A packet whose last word was accepted before the assertion takes
+       effect. A packet still in reception is discarded whole. After the
+       reset the parser discards payload words, uncounted, until a header,
+       and the next packet is accepted.
+   * - core events against ``rst_link_n``
+     - The events wait in the transmit FIFO and the status counters pause
+       until the reset has ended. No event is lost.
+   * - ``RUN`` start right after ``SET_PATTERN`` or ``SET_TIMING``
+     - The run is accepted and ``core_busy`` rises at once, but the domains
+       join the run only once the gate pattern expansion has finished, so the
+       first ``gate_extract`` comes that much later.
    * - ``READ_STATUS`` during a spectrum packet
      - The status packet is sent after the spectrum packet's trailer.
    * - a second ``READ_STATUS`` before the first is answered
@@ -722,14 +777,16 @@ Where requests meet
        incomplete. A saturated count ends the run with ``DROP_LIMIT``.
    * - an acquisition stop during a run
      - The run ends with ``ACQ_STOP``. The partial extraction is dropped and
-       the open frame is discarded.
+       the open frame is discarded. ``core_busy`` stays high until the
+       acquisition clock runs again.
    * - a gate stop during a run
      - The run continues and the sequencer resumes where it stopped.
    * - a link stop against a word on the host link
      - No word moves on a held edge, as described in Handshake.
    * - a link stop during a run
      - The run continues. The deconvolver stalls on a full transmit FIFO and
-       later frames may be overruns.
+       later frames are overruns. A very long stop ends in dropped
+       extractions and then ``DROP_LIMIT``, as described in Crossing beats.
    * - a stop request against a domain reset
      - The reset opens the clock gate. A request still high after the reset
        is taken four cycles later.
@@ -738,6 +795,8 @@ Where requests meet
        count.
    * - a full transmit FIFO against a spectrum word
      - The deconvolver stalls until there is room.
+   * - a core event and a spectrum word for the transmit FIFO in one cycle
+     - The event goes first and the spectrum word waits.
    * - an ingest word outside a run
      - Ignored and not counted.
    * - an acquisition, gate or core reset during a run
