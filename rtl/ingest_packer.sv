@@ -87,11 +87,15 @@ module ingest_packer
   end
 
   // Count dropped extractions
+  // A malformed extraction leaves the bin position unknown, so the count saturates and the next beat
+  // ends the run instead of shifting every later frame by an extraction.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if (run_start || push) begin
       drop_count <= '0;
+    end else if (malformed) begin
+      drop_count <= DROP_MAX;
     end else if (drop && drop_count != DROP_MAX) begin
       drop_count <= drop_count + 1'b1;
     end

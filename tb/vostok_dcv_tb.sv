@@ -181,6 +181,7 @@ module vostok_dcv_tb;
   logic [127:0] ext_data[$];
   int ext_kind[$];
   int malformed_at[int];
+  int frame_limit = -1;
   bit zero_window = 1'b0;
   bit swallow_next = 1'b0;
   bit run_open = 1'b0;
@@ -268,12 +269,11 @@ module vostok_dcv_tb;
 
   // Expected spectra of one frame from the front end's log
   // A bin that a drop count passes reads 0, and extractions around a core stop are zero, so whether they were
-  // dropped changes no sum.
+  // dropped changes no sum. A frame with a malformed extraction never gets here, because that run ends in it.
   function automatic void compute_frame(int frame);
     bins_t measured[CHANNELS];
     bins_t estimate_a;
     bins_t estimate_b;
-    bit any_malformed = 1'b0;
     bit any_window = 1'b0;
     int index;
 
@@ -282,16 +282,12 @@ module vostok_dcv_tb;
         measured[channel][bin] = 0;
       for (int extraction = 0; extraction < int'(run_settings.per_bin); extraction++) begin
         index = frame * frame_size + bin * int'(run_settings.per_bin) + extraction;
-        if (ext_kind[index] == KIND_MALFORMED) begin
-          any_malformed = 1'b1;
-        end else begin
-          any_window |= ext_kind[index] == KIND_WINDOW;
-          for (int channel = 0; channel < CHANNELS; channel++)
-            measured[channel][bin] += int'(ext_data[index][16 * channel +: 16]);
-        end
+        any_window |= ext_kind[index] == KIND_WINDOW;
+        for (int channel = 0; channel < CHANNELS; channel++)
+          measured[channel][bin] += int'(ext_data[index][16 * channel +: 16]);
       end
     end
-    expected_incomplete = any_malformed ? 1 : any_window ? 2 : 0;
+    expected_incomplete = any_window ? 2 : 0;
 
     for (int pair = 0; pair < PAIRS; pair++) begin
       deconvolve(measured[2 * pair], run_pattern, int'(run_settings.weight[2 * pair]), int'(run_settings.shift[2 * pair]),
@@ -340,6 +336,11 @@ module vostok_dcv_tb;
                      open_frame, next_pair));
     end
 
+    if (frame_limit >= 0 && packet_frame >= frame_limit) begin
+      fail($sformatf("spectrum of frame %0d, but the run ends at the malformed extraction in frame %0d", packet_frame,
+                     frame_limit));
+      return;
+    end
     if (!frame_closed(packet_frame)) begin
       fail($sformatf("spectrum of frame %0d, but only %0d extractions were made in this run", packet_frame,
                      ext_data.size()));
@@ -546,6 +547,8 @@ module vostok_dcv_tb;
   int fe_word = -1;
   int fe_gap_percent = 20;
   bit fe_start_now = 1'b0;
+  longint fe_started = 0;
+  longint fe_hold_at = -1;
   int bus_position = -1;
   int last_word_position = -1;
   event last_word_driven;
@@ -589,11 +592,16 @@ module vostok_dcv_tb;
       item.data = extraction_data(position);
 
       // Malformed: last on word 1 to 3, or four words without last
+      // Hold the front end after it, and after the extraction that is swallowed, so that the run can be seen still
+      // going before the next beat carries the saturated drop count.
       if (malformed_at.exists(position)) begin
         kind = KIND_MALFORMED;
         item.words = 3'(malformed_at[position]);
         item.no_last = malformed_at[position] == 4;
         swallow_next = item.no_last;
+        fe_hold_at = fe_started + fe_queue.size() + 1 + longint'(item.no_last);
+        if (frame_limit < 0)
+          frame_limit = position / frame_size;
       end
       if (kind == KIND_WINDOW)
         item.data = '0;
@@ -658,8 +666,10 @@ module vostok_dcv_tb;
     if (ing_valid && ing_last && bus_position >= 0 && (bus_position + 1) % frame_size == 0)
       frame_close_cycle[(bus_position + 1) / frame_size - 1] = core_cycles;
 
-    if (fe_word < 0 && fe_queue.size() > 0 && (fe_start_now || $urandom_range(99) >= fe_gap_percent)) begin
+    if (fe_word < 0 && fe_queue.size() > 0 && (fe_hold_at < 0 || fe_started < fe_hold_at)
+        && (fe_start_now || $urandom_range(99) >= fe_gap_percent)) begin
       fe_current = fe_queue.pop_front();
+      fe_started++;
       fe_word = 0;
       fe_start_now = 1'b0;
     end
@@ -787,6 +797,8 @@ module vostok_dcv_tb;
     zero_window = 1'b0;
     swallow_next = 1'b0;
     malformed_at.delete();
+    frame_limit = -1;
+    fe_hold_at = -1;
     settings = default_config();
     for (int index = 1; index <= 5; index++)
       counter_base[index] = '0;
@@ -818,13 +830,9 @@ module vostok_dcv_tb;
   endfunction
 
   // Send one extraction that no gate pulse asked for, starting in the next acquisition cycle
+  // It is logged like any other while a run is logged, because a run that a link reset leaves going takes it.
   function automatic void spare_extraction();
-    extraction_t item;
-    item.data = {$urandom, $urandom, $urandom, $urandom};
-    item.words = 3'd4;
-    item.no_last = 1'b0;
-    item.position = -1;
-    fe_queue.push_back(item);
+    frontend_request();
     fe_start_now = 1'b1;
   endfunction
 
@@ -848,6 +856,8 @@ module vostok_dcv_tb;
     ext_data.delete();
     ext_kind.delete();
     swallow_next = 1'b0;
+    frame_limit = -1;
+    fe_hold_at = -1;
     frame_close_cycle.delete();
     frame_last_cycle.delete();
     frames_done.delete();
@@ -899,7 +909,8 @@ module vostok_dcv_tb;
   // Bin width whose frame outlasts a one-iteration deconvolution and its spectra on the link, so that no frame overruns
   function automatic int steady_bin_width(int per_bin);
     real deconvolution = 4.0 * (256 * ((BINS + lanes_read - 1) / lanes_read) + 768) * period_core;
-    real link = 2.0 * PAIRS * (SPECTRUM_WORDS + 2) * period_link;
+    // The link sends at most one word every third cycle
+    real link = 3.0 * PAIRS * (SPECTRUM_WORDS + 2) * period_link;
     real frame = 1.25 * (deconvolution > link ? deconvolution : link);
     int width = int'($ceil(frame / (BINS * per_bin * period_gate))) * per_bin;
     return width > 8 * per_bin ? width : 8 * per_bin;
@@ -1836,6 +1847,42 @@ module vostok_dcv_tb;
         fail($sformatf("frames 0 to %0d were not all deconvolved", frames - 1));
     endtask
 
+    // One malformed extraction at a position of the run. The acquisition side saturates its drop count, so the next
+    // beat that it pushes ends the run with DROP_LIMIT before it is added, and no frame from this one on is sent.
+    static task malformed_run(int words, int frame, int offset);
+      int position = frame * BINS * int'(settings.per_bin) + offset;
+      string label = $sformatf("malformed extraction (%0d words%s) at position %0d of frame %0d", words,
+                               choose(words == 4, " without ing_last", " with ing_last"), offset, frame);
+      int completed = -1;
+      longint limit;
+      malformed_at[position] = words;
+      start_run();
+      wait_extractions(position + 1);
+
+      // Run still going while the front end is held after the malformed extraction
+      limit = acq_cycles + 80 * 100;
+      while (!(fe_hold_at >= 0 && fe_started == fe_hold_at && fe_word < 0) && acq_cycles < limit)
+        @(posedge clk_acq);
+      if (fe_hold_at < 0 || fe_started != fe_hold_at)
+        fail($sformatf("%s: the front end did not reach its hold", label));
+      note($sformatf("%s sent, front end held%s", label, choose(words == 4, " after the swallowed extraction", "")));
+      #(2000.0);
+      check_status($sformatf("%s, before the next extraction", label), STATE_RUNNING, -1, frame == 0 ? 0 : -1, 0, 0, 0,
+                   0);
+      completed = frame - counter_delta(1);
+
+      // Release the front end: the next extraction ends the run
+      gate_end_allowed = 1'b1;
+      fe_hold_at = -1;
+      wait_idle(label);
+      malformed_at.delete();
+      check_status(label, STATE_IDLE, CAUSE_DROP_LIMIT, completed, 1, 0, 4095, 0);
+      if (frames_done.size() != frame)
+        fail($sformatf("%s: %0d frames received, expected frames 0 to %0d", label, frames_done.size(), frame - 1));
+      note($sformatf("%s: run ended with DROP_LIMIT after the next extraction, %0d frame(s) sent before it", label,
+                     frames_done.size()));
+    endtask
+
     static task overflow();
       config_t overflow_settings;
       power_on();
@@ -1849,22 +1896,15 @@ module vostok_dcv_tb;
       if (counter_delta(4) < 16)
         fail($sformatf("C5: extractions_dropped rose by %0d, expected more than 15", counter_delta(4)));
 
-      // Malformed extractions: last on word 1, 2 and 3 in frame 0, four words without last in frame 1
+      // Malformed extractions, each ending its run: ing_last on word 1, 2 or 3, or four words without it
       overflow_settings = quick_config(1);
       overflow_settings.per_bin = 5'd2;
       overflow_settings.bin_width = 16'(steady_bin_width(2));
       configure(overflow_settings);
-      malformed_at[10] = 1;
-      malformed_at[155] = 2;
-      malformed_at[302] = 3;
-      malformed_at[604] = 4;
-      note("malformed extractions at positions 10, 155 and 302 (ing_last on word 1, 2, 3) and 604 (no ing_last, so the next extraction is discarded)");
-      start_run();
-      wait_frames(3, 2000);
-      wait_mid_frame(16);
-      stop_run("malformed extractions");
-      malformed_at.delete();
-      check_run_end("malformed extractions", CAUSE_HOST_STOP, 4);
+      malformed_run(1, 0, 10);
+      malformed_run(2, 1, 155);
+      malformed_run(3, 0, 302);
+      malformed_run(4, 1, 100);
 
       // Overrun: frames close faster than they are deconvolved and sent
       configure(quick_config(1));

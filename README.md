@@ -1,0 +1,48 @@
+# Vostok-DCV
+
+Vostok-DCV is the drift-time deconvolver of a portable ion-mobility time-of-flight detector's acquisition ASIC. It sums the front end's eight mass-channel intensities into frames of 252 drift bins, deconvolves each frame against the ion gate's 63-element pseudo-random pattern with a 16-lane correlator array, and streams the drift spectra to the host over a 32-bit link. It is one flat block in IHP SG13G2 with four stoppable clock domains (core 117.5 MHz, acquisition 80 MHz, gate 40 MHz, link 50 MHz), eight SRAMs and an L-shaped outline whose notch holds the converter.
+
+![Placed layout: the L outline with the converter notch at the lower left, the estimate and residual memories at the upper left, the frame store pairs at the right](doc/images/layout.png)
+
+The picture is the placed design of run r02 (commit f044ba4), drawn by `scripts/layout_picture.tcl`.
+
+## Status
+
+The block is **not signed off**. It has been taken through detailed placement only: no clock tree, routing, GDS or whole sign-off run exists yet. The RTL is not frozen.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner, OCV 5% | 8.510 ns | +0.425 ns setup slack, ideal clocks, placement parasitics | r02 |
+| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +2.956, +8.51, +4.578 ns | r02 |
+| Link transmit outputs | 9.0 ns budget inside the 8.51 ns crossing bound | -3.23 ns, RTL fix since (registered outputs), not yet placed | r02 |
+| Hold, fast corner | 50 ps uncertainty | -0.257 ns before the clock tree (SRAM data inputs) | r02 |
+| Recovery and removal | met on every reset | +3.81 ns recovery slow, +0.224 ns removal fast, ideal clocks | r02 |
+| Size | 31,000 logic cells | 44,480 at 16 lanes (+43.5%), 65,339 at 32 | r01, r02 |
+| Utilization over the L after scan replacement | 52% | 51.99% | r02 |
+| Outline | 1.3:1 box, notch 40% x 45% | 2,406.72 x 1,852.20 um, notch 962.88 x 835.38 um, L core 3.56 mm2 | r02 |
+| Frame time | at most 296,100 core cycles | 242,140 | bench `workload`, f044ba4 |
+| Frame cost ratio | at most 1.05 | 0.896 (242,140 / 270,336) | bench `workload` |
+| Stop and restart latency | at most 6 cycles | 4 and 4 | bench `stops` |
+| Skew and insertion delay | 0.6 ns and 2.7 ns per domain | not measured, no clock tree | |
+| Static IR drop | 3% per rail | not measured | |
+
+Every figure names the run that gave it; the records are in `runs/`. Open items stand in `signoff/pending` and `tb/pending`.
+
+## Using it
+
+You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python needs `numpy` and `pytest`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make model` | Tests of the Python reference model |
+| `make bench` | The twelve testbench runs under `signoff` |
+| `make synth`, `make floorplan`, `make place` | Flow stages into `build/orfs` |
+| `make check-floorplan` | Utilization over the L, notch, macros, pins, layers and scan against their targets |
+| `make signoff` | Every stage and the whole sign-off run (not yet reached) |
+
+`build/` is scratch; make a link from it to a folder of your own before a long run if you like.
+
+## Documents
+
+The specification, the interface (ports, registers and packets), and the design review table are in `doc/`. The reference model is in `model/`, the testbench in `tb/`, constraints by mode in `constraints/`, the flow's settings and hooks in `flow/`.
