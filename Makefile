@@ -21,7 +21,7 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-mutants:
+mutants: bench
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
 # Flow stages
@@ -55,7 +55,7 @@ early: place-global
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # What CI runs on every landing
-ci: model bench check-floorplan early
+ci: model bench mutants check-floorplan early
 
 # Whole sign-off from a clean checkout
 signoff: finish

@@ -28,114 +28,130 @@ module link_tx_framer
   input  logic [30:0]         status_word
 );
 
-  typedef enum logic [1:0] {
-    MODE_STREAM = 2'b00,
-    MODE_TRAILER = 2'b01,
-    MODE_STATUS = 2'b11
-  } mode_t;
-
-  localparam logic [4:0] STATUS_TRAILER = 5'(STATUS_WORDS + 1);
+  localparam logic [4:0] STATUS_LAST = 5'(STATUS_WORDS);
   localparam logic [31:0] STATUS_HEADER = {1'b1, PACKET_STATUS, 20'd0, 8'(STATUS_WORDS)};
   localparam logic [31:0] TRAILER = {1'b1, PACKET_TRAILER, 28'd0};
-  localparam logic [31:0] ABORT_TRAILER = {1'b1, PACKET_TRAILER, 27'd0, 1'b1};
 
-  mode_t       mode_q;
+  logic        full_q;
+  logic        owed_q;
+  logic [31:0] word_q;
   logic        in_packet_q;
+  logic        trailer_q;
+  logic        abort_q;
+  logic        status_q;
   logic        request_q;
   logic [4:0]  index_q;
-  logic [31:0] word_q;
-  logic        taken_q;
-  logic        offered_q;
-  logic        offered_first_q;
-  logic        offered_last_q;
 
-  logic        streaming;
-  logic        hold;
-  logic        stream_offer;
-  logic        framer_offer;
+  logic        accept;
   logic        popped;
-  logic        close;
   logic        restart;
-  logic        finish;
-  logic        enter_status;
+  logic        free;
+  logic        status_due;
+  logic        load_trailer;
+  logic        load_status;
+  logic        start_status;
+  logic        load_head;
+  logic        load;
+  logic [31:0] next_word;
 
-  // Offer the FIFO head or a framer word
-  // The FIFO head is held back at a packet boundary while a status packet is
-  // due, unless it was already offered, so an offered word stays until taken.
-  assign streaming = (mode_q == MODE_STREAM);
-  assign hold = request_q & !in_packet_q & !offered_q;
-  assign stream_offer = streaming & tx_rd_valid & !tx_rd_data[TX_EVENT] & !hold;
-  assign framer_offer = !streaming & !taken_q;
+  // Offer the output register
+  // The port comes straight from flops, masked on held edges and in link reset, because a path from the
+  // FIFO storage on the core clock cannot meet the output budget.
+  assign lnk_tx_valid = full_q & clk_en & rst_n;
+  assign lnk_tx_data = word_q;
+  assign accept = lnk_tx_valid & lnk_tx_ready;
 
-  // Mask the valid on held edges and in reset
-  assign lnk_tx_valid = (stream_offer | framer_offer) & clk_en & rst_n;
-  assign lnk_tx_data = streaming ? tx_rd_data[31:0] : word_q;
+  // Pop a copied head once it is taken
+  // Both full_q and the FIFO pop stage sample the handshake, and an asynchronous link reset can split them. A
+  // taken head is therefore popped again until the FIFO shows the pop, and a pop shown by the FIFO empties the
+  // register. Either way both sides agree before another word is offered.
+  assign popped = owed_q & !tx_rd_valid;
+  assign tx_rd_pop = event_valid | (owed_q & tx_rd_valid & (accept | !full_q));
 
-  // Pop on an accepted handshake or an event
+  // Consume events at the head
   // Events wait while rst_assert_n is low, because the FIFO cancels every pop
   // then and the event would be counted twice.
   assign event_valid = tx_rd_valid & tx_rd_data[TX_EVENT] & rst_assert_n;
   assign event_code = tx_rd_data[31:28];
   assign event_value = tx_rd_data[27:0];
-  assign tx_rd_pop = event_valid | (streaming & lnk_tx_valid & lnk_tx_ready);
-
-  // Learn from the FIFO whether the offered word left
-  // The FIFO registers the pop once and shows no valid beat in the next cycle,
-  // so the framer follows that one flip-flop rather than sampling the handshake
-  // itself. The reset mask makes the handshake asynchronous, and two samples of
-  // it could disagree.
-  assign popped = offered_q & !tx_rd_valid;
-  assign close = popped & offered_last_q;
   assign restart = event_valid & (event_code == EVENT_CORE_RESTART) & in_packet_q;
 
-  // Decide the next framer packet
-  assign finish = taken_q & ((mode_q == MODE_TRAILER) | (index_q == STATUS_TRAILER));
-  assign enter_status = (streaming & hold) | (finish & request_q);
+  // Choose the next word for an empty register
+  assign free = !full_q & !owed_q;
+  assign status_due = request_q & !in_packet_q;
+  assign load_trailer = free & trailer_q;
+  assign load_status = free & !trailer_q & status_q;
+  assign start_status = free & !trailer_q & !status_q & status_due;
+  assign load_head = free & !trailer_q & !status_q & !status_due & tx_rd_valid & !tx_rd_data[TX_EVENT];
+  assign load = load_trailer | load_status | start_status | load_head;
   assign status_select = index_q;
 
-  // Step the framer
-  // taken_q is the one flip-flop that samples the handshake of a framer word,
-  // so the framer word waits one cycle after it is taken.
+  always_comb begin
+    if (load_trailer) begin
+      next_word = {TRAILER[31:1], abort_q};
+    end else if (start_status) begin
+      next_word = STATUS_HEADER;
+    end else if (load_status & (index_q == STATUS_LAST)) begin
+      next_word = TRAILER;
+    end else if (load_status) begin
+      next_word = {1'b0, status_word};
+    end else begin
+      next_word = tx_rd_data[31:0];
+    end
+  end
+
+  // Hold the offered word until it is taken
+  // Only power-on reset clears the register, so a word offered across a link
+  // reset is offered again, unchanged, when the reset ends.
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
-      mode_q <= MODE_STREAM;
+      full_q <= 1'b0;
+      owed_q <= 1'b0;
+      word_q <= '0;
+    end else begin
+      full_q <= load | (full_q & !accept & !popped);
+      owed_q <= load_head | (owed_q & tx_rd_valid);
+      if (load) begin
+        word_q <= next_word;
+      end
+    end
+  end
+
+  // Track packets as their words are loaded
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       in_packet_q <= 1'b0;
+      trailer_q <= 1'b0;
+      abort_q <= 1'b0;
+      status_q <= 1'b0;
       request_q <= 1'b0;
       index_q <= 5'd0;
-      word_q <= '0;
-      taken_q <= 1'b0;
-      offered_q <= 1'b0;
-      offered_first_q <= 1'b0;
-      offered_last_q <= 1'b0;
     end else begin
-      taken_q <= !streaming & lnk_tx_valid & lnk_tx_ready;
-      offered_q <= stream_offer;
-      if (stream_offer) begin
-        offered_first_q <= tx_rd_data[TX_FIRST];
-        offered_last_q <= tx_rd_data[TX_LAST];
-      end
-      request_q <= status_request | (request_q & !enter_status);
+      request_q <= status_request | (request_q & !start_status);
 
-      // Track the open spectrum packet
-      if (close | restart) begin
+      // Close a spectrum packet at its last word or a core restart
+      if (restart) begin
         in_packet_q <= 1'b0;
-      end else if (popped & offered_first_q) begin
+        trailer_q <= 1'b1;
+        abort_q <= 1'b1;
+      end else if (load_head & tx_rd_data[TX_LAST]) begin
+        in_packet_q <= 1'b0;
+        trailer_q <= 1'b1;
+        abort_q <= 1'b0;
+      end else if (load_head & tx_rd_data[TX_FIRST]) begin
         in_packet_q <= 1'b1;
+      end else if (load_trailer) begin
+        trailer_q <= 1'b0;
       end
 
-      // Load the next framer word
-      if (close | restart) begin
-        mode_q <= MODE_TRAILER;
-        word_q <= restart ? ABORT_TRAILER : TRAILER;
-      end else if (enter_status) begin
-        mode_q <= MODE_STATUS;
+      // Step through the status packet
+      if (start_status) begin
+        status_q <= 1'b1;
         index_q <= 5'd0;
-        word_q <= STATUS_HEADER;
-      end else if (finish) begin
-        mode_q <= MODE_STREAM;
-      end else if (taken_q & (mode_q == MODE_STATUS)) begin
+      end else if (load_status & (index_q == STATUS_LAST)) begin
+        status_q <= 1'b0;
+      end else if (load_status) begin
         index_q <= index_q + 5'd1;
-        word_q <= (index_q == 5'(STATUS_WORDS)) ? TRAILER : {1'b0, status_word};
       end
     end
   end
