@@ -32,6 +32,8 @@ floorplan:
 	$(ORFS) floorplan
 
 place-global:
+	$(ORFS) synth
+	$(ORFS) floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 place:
