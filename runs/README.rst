@@ -38,8 +38,19 @@ estimate marks as overflowed.
      - not routed
      - 0.867 mm2
 
+   * - r03 registered transmit outputs
+     - cc5d600
+     - detailed placement
+     - +0.73
+     - 0
+     - -0.256
+     - 18.7%
+     - not routed
+     - 0.866 mm2
+
 Records
 -------
 
 * ``r01_first_synthesis.rst``: the cell count at 32 lanes and the choice of 16 lanes.
 * ``r02_sixteen_lanes.rst``: the outline at 52%, placed timing per clock, and the transmit outputs.
+* ``r03_transmit_registers.rst``: every clock and crossing bound met at placement.

@@ -4,7 +4,7 @@ Vostok-DCV is the drift-time deconvolver of a portable ion-mobility time-of-flig
 
 ![Placed layout: the L outline with the converter notch at the lower left, the estimate and residual memories at the upper left, the frame store pairs at the right](doc/images/layout.png)
 
-The picture is the placed design of run r02 (commit f044ba4), drawn by `scripts/layout_picture.tcl`.
+The picture is the placed design of run r03 (commit cc5d600), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
@@ -12,15 +12,15 @@ The block is **not signed off**. It has been taken through detailed placement on
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5% | 8.510 ns | +0.425 ns setup slack, ideal clocks, placement parasitics | r02 |
-| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +2.956, +8.51, +4.578 ns | r02 |
-| Link transmit outputs | 9.0 ns budget inside the 8.51 ns crossing bound | -3.23 ns, RTL fix since (registered outputs), not yet placed | r02 |
-| Hold, fast corner | 50 ps uncertainty | -0.257 ns before the clock tree (SRAM data inputs) | r02 |
-| Recovery and removal | met on every reset | +3.81 ns recovery slow, +0.224 ns removal fast, ideal clocks | r02 |
-| Size | 31,000 logic cells | 44,480 at 16 lanes (+43.5%), 65,339 at 32 | r01, r02 |
+| Core clock, slow corner, OCV 5% | 8.510 ns | +0.975 ns setup slack, ideal clocks, placement parasitics | r03 |
+| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +2.941, +8.893, +7.385 ns | r03 |
+| Crossing bounds | set_max_delay 8.51 ns | +0.73 ns (worst, gate pattern into gate_open); the transmit outputs failed by 3.23 ns in r02 and are now registered | r03 |
+| Hold, fast corner | 50 ps uncertainty | -0.256 ns before the clock tree (SRAM data inputs) | r03 |
+| Recovery and removal | met on every reset | +4.104 ns recovery slow, +0.213 ns removal fast, ideal clocks | r03 |
+| Size | 31,000 logic cells | 44,381 at 16 lanes (+43.2%), 65,339 at 32 | r01, r03 |
 | Utilization over the L after scan replacement | 52% | 51.99% | r02 |
 | Outline | 1.3:1 box, notch 40% x 45% | 2,406.72 x 1,852.20 um, notch 962.88 x 835.38 um, L core 3.56 mm2 | r02 |
-| Frame time | at most 296,100 core cycles | 242,140 | bench `workload`, f044ba4 |
+| Frame time | at most 296,100 core cycles | 242,140 | bench `workload`, cc5d600 |
 | Frame cost ratio | at most 1.05 | 0.896 (242,140 / 270,336) | bench `workload` |
 | Stop and restart latency | at most 6 cycles | 4 and 4 | bench `stops` |
 | Skew and insertion delay | 0.6 ns and 2.7 ns per domain | not measured, no clock tree | |
