@@ -98,8 +98,9 @@ Findings
        which the reset reaches the assertion synchronizer and the FIFO's
        write stage inputs, which is to be bounded by a timing constraint
        (Vostok-DCV specification, section Known limits).
-     - ``min_resets``, and the crossing reset structure check, seen to fail
-       once on a planted case
+     - ``min_resets``, in zero-delay simulation only, which cannot show the
+       setup-window case. The crossing reset structure check is not yet
+       written
    * - R8
      - The power-on reset cleared the crossings but not the logic that feeds
        them. With ``rst_link_n`` released 200 ns earlier, ``lnk_rx_ready``
@@ -117,9 +118,10 @@ Findings
        sent.
      - serious
      - Configuration is committed in whole packets inside the link domain.
-       A transmit word leaves the FIFO only at an accepted handshake, and the
-       framer's packet state survives a link reset.
-     - ``resets``
+       A transmit word is copied into a link-clocked output register that
+       only the power-on reset clears, and it leaves the FIFO only once it
+       has been accepted. The framer's packet state survives a link reset.
+     - ``resets``, ``min_resets``
    * - R10
      - The 52% start was computed on area before scan, but scan replacement
        runs at the floorplan. Swapping 7,670 flip-flops adds 0.111 mm2, so the
@@ -207,7 +209,8 @@ Findings
 Changes to the plan
 ===================
 
-Folding in the fixes above changed the plan in four further places.
+Folding in the fixes above changed the plan in four further places, D1 to D4.
+D5 is a fault that the testbench found in the RTL, with its fix.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +247,16 @@ Folding in the fixes above changed the plan in four further places.
        travels only inside a pushed beat, and C2 forbids a push outside a
        run.
      - ``between_runs``
+   * - D5
+     - A malformed extraction sets the acquisition side's drop count to 4,095
+       at once. The next pushed beat then ends the run with ``DROP_LIMIT``
+       before it is added, and 4,095 is added to ``extractions_dropped``.
+       After a fourth word without ``ing_last``, words are skipped up to and
+       including the next word with ``ing_last``.
+     - A serious fault, found by the testbench's ``overflow`` run. A missing
+       ``ing_last`` on one extraction made the packer drop it and then skip
+       the next good extraction while counting one drop. Every later frame of
+       the run was shifted by one extraction and sent without the incomplete
+       flag. The bin position is unknown after a malformed extraction, so the
+       run must end.
+     - ``overflow``

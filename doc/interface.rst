@@ -106,12 +106,13 @@ driven on that clock's rising edge.
      - out
      - 32
      - ``clk_link``
-     - transmitted word
+     - transmitted word, registered
    * - ``lnk_tx_valid``
      - out
      - 1
      - ``clk_link``
-     - the block offers ``lnk_tx_data``
+     - the block offers ``lnk_tx_data``, registered and masked by the link
+       clock enable and the link reset
    * - ``lnk_tx_ready``
      - in
      - 1
@@ -177,9 +178,14 @@ words, with ``ing_last`` on the fourth. A word with ``ing_valid`` low is
 ignored. The words of one extraction need not be in consecutive cycles, but
 an extraction must be complete before the next one starts.
 
-An extraction is kept only when ``ing_last`` comes with its fourth word. The
-other cases are handled as follows, and each malformed extraction counts as
-one dropped extraction.
+An extraction is kept only when ``ing_last`` comes with its fourth word. Any
+other extraction is malformed. After a malformed extraction the acquisition
+side cannot tell which extraction the following words belong to, so the bin
+position is lost. It therefore sets its drop count to the saturated value of
+4,095 at once. The next extraction that it pushes carries 4,095, and the core
+ends the run with cause ``DROP_LIMIT`` before that extraction is added. The
+4,095 drops are added to ``extractions_dropped``, and the open frame is
+discarded as at any run end.
 
 .. list-table::
    :header-rows: 1
@@ -188,14 +194,15 @@ one dropped extraction.
    * - Case
      - Outcome
    * - ``ing_last`` on the first, second or third word
-     - The extraction is dropped at that word, and the next word starts a new
-       extraction.
+     - Malformed at that word. The drop count goes to 4,095, and the next
+       word starts a new extraction.
    * - fourth word without ``ing_last``
-     - The extraction is dropped at that word. Later words are discarded,
-       uncounted, up to and including the next word with ``ing_last``, and
-       the word after it starts a new extraction.
+     - Malformed at that word. The drop count goes to 4,095. Later words are
+       skipped up to and including the next word with ``ing_last``, and the
+       word after it starts a new extraction.
    * - a complete extraction while the extraction FIFO is full
-     - The extraction is dropped and counted.
+     - The extraction is dropped, and the drop count rises by 1 unless it is
+       already 4,095.
    * - any word at the first ``clk_acq`` edge after a stop of the
        acquisition clock during a run
      - Ignored. The acquisition side leaves the run at that edge, and the
@@ -204,8 +211,9 @@ one dropped extraction.
      - Ignored and not counted.
 
 A run start clears the word position and the drop count. The count of dropped
-extractions travels in the next extraction that is kept, so drops after the
-last kept extraction of a run are not reported.
+extractions travels in the next extraction that is pushed, so drops after the
+last pushed extraction of a run, a malformed extraction among them, are not
+reported.
 
 
 Host link
@@ -220,15 +228,43 @@ valid and ready are both high.
 ``lnk_rx_ready`` is high whenever the link domain is out of reset and its
 clock is not held, because the parser takes one word in every cycle.
 
-``lnk_tx_valid`` is high while a word is waiting to be sent, except in the
-cycle after an accepted word, while the link domain is in reset and while its
-clock is held. The one-cycle gap follows every accepted word, whether spectrum
-header, data, trailer or status word, so at most one word is sent every second
-cycle. While a spectrum packet streams, ``lnk_tx_data`` and ``lnk_tx_valid``
-come straight from the head of the transmit FIFO, and a word leaves the FIFO
-only at an accepted handshake. Trailers and status packets come from the
-framer. An offered word stays on ``lnk_tx_data`` until it is accepted, also
-while ``lnk_tx_valid`` is forced low.
+``lnk_tx_data`` and ``lnk_tx_valid`` come from an output register on the link
+clock. ``lnk_tx_valid`` is high while the register holds a word, except while
+the link domain is in reset and while its clock is held. The word stays on
+``lnk_tx_data`` until it is accepted, also while ``lnk_tx_valid`` is forced
+low. Spectrum headers and data words are copied from the head of the transmit
+FIFO, and a copied word leaves the FIFO only once it has been accepted.
+Trailers, status headers and status words are made by the framer. The register
+is cleared only by the power-on reset, so a link reset neither loses nor
+repeats a word. The word held across the reset is offered again, unchanged,
+once the reset has ended.
+
+The register is empty after every accepted word. After a word copied from the
+transmit FIFO, the next word is loaded only once the FIFO shows the pop, which
+takes one more cycle. This sets the closest spacing of accepted words, counted
+from the edge ``n`` at which a word is accepted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Accepted word
+     - ``lnk_tx_valid`` low after
+     - Next word accepted at
+   * - spectrum header or data word (from the transmit FIFO)
+     - edges ``n`` and ``n + 1``
+     - edge ``n + 3`` or later
+   * - trailer, status header or status word (from the framer)
+     - edge ``n``
+     - edge ``n + 2`` or later
+
+A spectrum packet of 506 words therefore takes at least 1,517 link cycles, and
+a status packet of 23 words at least 46. ``lnk_tx_valid`` rises later than
+shown when the next word is not yet in the transmit FIFO, and an event that
+the framer consumes at the head of the FIFO delays the next word by two
+cycles. While the host holds ``lnk_tx_ready`` low, the offered word waits with
+``lnk_tx_valid`` high and is accepted at the first edge at which
+``lnk_tx_ready`` is high.
 
 The stop masks follow the link clock enable cycle by cycle. After a stop
 request, the controller clears the clock enable at edge 3 (counted from the
@@ -525,7 +561,8 @@ Status fields
    * - ``extractions_dropped``
      - 31
      - 0
-     - extractions dropped on a full FIFO or as malformed
+     - extractions dropped on a full FIFO, plus 4,095 for a saturated drop
+       count that ends a run, also after a malformed extraction
    * - ``packet_errors``
      - 31
      - 0
@@ -559,7 +596,8 @@ still waiting in the core.
      - the acquisition clock is stopped during a run
    * - 6
      - ``DROP_LIMIT``
-     - a beat with a saturated drop count reached the core
+     - a beat with a saturated drop count reached the core, after 4,095
+       drops or a malformed extraction
    * - 7
      - ``POR``
      - power-on reset, before any run has ended
@@ -648,7 +686,7 @@ crossings beat by beat.
    * -
      - 139:128
      - extractions dropped since the previous pushed beat, saturating at
-       4,095
+       4,095, and 4,095 after a malformed extraction
    * - transmit (35 bits)
      - 31:0
      - word
