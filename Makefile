@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 WORK = build/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
