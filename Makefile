@@ -8,7 +8,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
-.PHONY: all model bench mutants synth floorplan place-global place cts route finish \
+.PHONY: all model bench synth floorplan place-global place cts route finish \
         check-floorplan early ci signoff clean
 
 all: place
@@ -17,12 +17,9 @@ all: place
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# Testbench on the RTL
+# Testbench on the RTL, and the mutants that it must catch
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
-
-mutants: bench
-	$(SIGNOFF) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
 
 # Flow stages
 synth:
@@ -57,7 +54,7 @@ early: place-global
 	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # What CI runs on every landing
-ci: model bench mutants check-floorplan early
+ci: model bench check-floorplan early
 
 # Whole sign-off from a clean checkout
 signoff: finish

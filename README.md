@@ -26,7 +26,7 @@ The block is **not signed off**. It has been taken through detailed placement on
 | Skew and insertion delay | 0.6 ns and 2.7 ns per domain | not measured, no clock tree | |
 | Static IR drop | 3% per rail | not measured | |
 
-Every figure names the run that gave it; the records are in `runs/`. Open items stand in `signoff/pending` and `tb/pending`.
+Every figure names the run that gave it; the records are in `runs/`. Open items stand in `signoff/pending`.
 
 ## Using it
 
@@ -34,9 +34,9 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make model` | Tests of the Python reference model |
-| `make bench` | The twelve testbench runs under `signoff` |
+| `make bench` | The twelve testbench runs and the mutant check under `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/orfs` |
 | `make check-floorplan` | Utilization over the L, notch, macros, pins, layers and scan against their targets |
 | `make signoff` | Every stage and the whole sign-off run (not yet reached) |
