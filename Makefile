@@ -33,7 +33,7 @@ place-global:
 	$(ORFS) floorplan
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
-place:
+place: place-global
 	$(ORFS) place
 
 cts:
@@ -45,13 +45,15 @@ route:
 finish:
 	$(ORFS) finish
 
-# Floorplan and scan targets on the globally placed database
-check-floorplan: place-global
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PLACED_DB=$(RESULTS)/3_3_place_gp.odb
+# Floorplan and scan targets on the legalized placement
+# Global placement is not legal yet, and a buffer that its timing repair adds can sit in the notch
+# until legalization, so the check reads the database after detailed placement.
+check-floorplan: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl PLACED_DB=$(RESULTS)/3_place.odb
 
 # Constraints and taps on the placed database
-early: place-global
-	$(SIGNOFF) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+early: place
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # What CI runs on every landing
 ci: model bench check-floorplan early

@@ -26,6 +26,7 @@ module vostok_dcv_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALLS = 1;
   localparam int READY_HELD = 2;
+  localparam int READY_JITTER = 3;
 
   // Receive parser states
   localparam int PARSE_HEADER = 0;
@@ -262,6 +263,8 @@ module vostok_dcv_tb;
   int expected_frame = -1;
   logic [31:0] expected_words[PAIRS][SPECTRUM_WORDS];
   int expected_incomplete = 0;
+  int window_incomplete = 2;
+  bit frame_incomplete_bit = 1'b0;
 
   function automatic bit frame_closed(int frame);
     return (frame + 1) * frame_size <= ext_data.size();
@@ -287,7 +290,7 @@ module vostok_dcv_tb;
           measured[channel][bin] += int'(ext_data[index][16 * channel +: 16]);
       end
     end
-    expected_incomplete = any_window ? 2 : 0;
+    expected_incomplete = any_window ? window_incomplete : 0;
 
     for (int pair = 0; pair < PAIRS; pair++) begin
       deconvolve(measured[2 * pair], run_pattern, int'(run_settings.weight[2 * pair]), int'(run_settings.shift[2 * pair]),
@@ -331,9 +334,13 @@ module vostok_dcv_tb;
       if (next_pair != 0)
         fail($sformatf("frame %0d began before frame %0d sent pair %0d", packet_frame, open_frame, next_pair));
       open_frame = packet_frame;
+      frame_incomplete_bit = packet_incomplete;
     end else if (packet_frame != open_frame || packet_pair != next_pair) begin
       fail($sformatf("spectrum of frame %0d pair %0d where frame %0d pair %0d was due", packet_frame, packet_pair,
                      open_frame, next_pair));
+    end else if (packet_incomplete != frame_incomplete_bit) begin
+      fail($sformatf("frame %0d: pair %0d has incomplete flag %0d, pair 0 had %0d", packet_frame, packet_pair,
+                     packet_incomplete, frame_incomplete_bit));
     end
 
     if (frame_limit >= 0 && packet_frame >= frame_limit) begin
@@ -471,6 +478,7 @@ module vostok_dcv_tb;
     case (ready_mode)
       READY_ALWAYS: lnk_tx_ready <= 1'b1;
       READY_HELD: lnk_tx_ready <= 1'b0;
+      READY_JITTER: lnk_tx_ready <= $urandom_range(99) >= 75;
       default: begin
         // Stalls of 1 to 5 us
         if (stall_left > 0) begin
@@ -1622,6 +1630,8 @@ module vostok_dcv_tb;
         check_status("C4", STATE_IDLE, CAUSE_ACQ_RESET, -1, -1, 0, 0, 0);
         note($sformatf("C4: reset %0.1f ns from the edge of the closing push, frame 0 %s", offset,
                        choose(frames_done.size() > 0, "sent whole", "discarded")));
+        if (offset < 0.0 && frames_done.size() > 0)
+          fail($sformatf("C4: frame 0 sent, but its closing word came %0.1f ns after rst_acq_n fell", -offset));
         if (counter_delta(1) != frames_done.size())
           fail($sformatf("C4: frames_completed rose by %0d, %0d frames received", counter_delta(1),
                          frames_done.size()));
@@ -1809,6 +1819,17 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("status during a spectrum");
       check_run_end("status during a spectrum", CAUSE_HOST_STOP, 0);
+
+      // Extraction spacing of 4,096 gate cycles or more, over the two extractions of one bin
+      changed = quick_config(1);
+      changed.bin_width = 16'($urandom_range(16383, 8192));
+      changed.per_bin = 5'd2;
+      configure(changed);
+      start_run();
+      wait_extractions(2);
+      stop_run("long bin");
+      check_status("long bin", STATE_IDLE, CAUSE_HOST_STOP, 0, -1, 0, 0, 0);
+      note($sformatf("long bin: two extractions %0d gate cycles apart", changed.bin_width / 2));
     endtask
 
     // -------------------------------------------------------------------------
@@ -1822,6 +1843,9 @@ module vostok_dcv_tb;
       stop_settings.per_bin = 5'(per_bin);
       stop_settings.bin_width = 16'(steady_bin_width(per_bin));
       configure(stop_settings);
+
+      // Every extraction that can be lost lies in the stopped frame, so only that frame is incomplete
+      window_incomplete = 1;
       start_run();
       wait_extractions(frame_size * stop_frame + first_bin * per_bin);
       note($sformatf("core stopped for %0.0f us at bin %0d of frame %0d, %0d extraction(s) per bin", first_ns / 1000.0,
@@ -1836,6 +1860,9 @@ module vostok_dcv_tb;
       wait_frames(frames, 8000);
       wait_mid_frame(16);
       stop_run("core stop");
+      window_incomplete = 2;
+      if (frames_done_incomplete != 1)
+        fail($sformatf("%0d frames marked incomplete, expected frame %0d alone", frames_done_incomplete, stop_frame));
       foreach (ext_kind[index])
         window_count += ext_kind[index] == KIND_WINDOW;
       check_run_end("core stop", CAUSE_HOST_STOP, -1);
@@ -1943,6 +1970,16 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("R2");
       check_run_end("R2: transmit stalls", CAUSE_HOST_STOP, 0);
+
+      // Host slower than the deconvolver, so that the next packet waits right behind each trailer
+      configure(quick_config(1));
+      start_run();
+      ready_mode = READY_JITTER;
+      wait_frames(4, 3000);
+      ready_mode = READY_ALWAYS;
+      wait_mid_frame(16);
+      stop_run("slow host");
+      check_run_end("slow host", CAUSE_HOST_STOP, 0);
     endtask
 
     static task busy();
@@ -1962,6 +1999,10 @@ module vostok_dcv_tb;
         if (!stop_ack_core)
           fail("R3: the core did not stop after core_busy fell");
         check_run_end("R3: core stopped whenever core_busy is low", CAUSE_HOST_STOP, 0);
+
+        // Change every setting while the core is held, so that the next run must take the new ones
+        if (run == 0)
+          configure(quick_config(2));
       end
       core_controller = 1'b0;
       set_stop(CORE, 1'b0);
@@ -2054,6 +2095,22 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("C2");
       check_run_end("C2: run after extractions between runs", CAUSE_HOST_STOP, 0);
+
+      // Core reset inside the beat that writes zeros over the bins of a gap, then a whole run
+      start_run();
+      wait_extractions(60);
+      zero_window = 1'b1;
+      random_phase(CORE);
+      change_stop(CORE, 1'b1);
+      #(12000.0);
+      change_stop(CORE, 1'b0);
+      #(300.0 + $urandom_range(300));
+      pulse_reset(CORE, reset_minimum(CORE));
+      wait_idle("core reset in a gap");
+      zero_window = 1'b0;
+      check_status("core reset in a gap", STATE_IDLE, CAUSE_CORE_RESET, 0, -1, 0, -1, 0);
+      note($sformatf("core reset in a gap: %0d extractions dropped before it", counter_delta(4)));
+      frame_run("run after a core reset in a gap");
     endtask
 
     // -------------------------------------------------------------------------

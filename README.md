@@ -34,7 +34,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, `signoff run --early` on the placed database and the floorplan check |
 | `make model` | Tests of the Python reference model |
 | `make bench` | The twelve testbench runs and the mutant check under `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages into `build/orfs` |
