@@ -7,7 +7,6 @@ export NUM_CORES = 4
 # Sources
 export VERILOG_FILES = rtl/vostok_pkg.sv $(filter-out rtl/vostok_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE = constraints/func.sdc
-export FUNC_SDC = $(SDC_FILE)
 
 # SRAM views from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -63,16 +62,13 @@ export PDN_TCL = flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/clock_gates.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too. Timing is repaired in the hook, after the SDC has
-# been read again against the built tree.
+# The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/cts.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
