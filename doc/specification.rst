@@ -412,8 +412,9 @@ configuration, run control and status live in the link domain and are reset
 only by the power-on reset. Configuration packets are committed only when a
 whole packet has arrived, and only while no run is active. The receive parser
 holds a finished packet in two register stages before it takes effect, so a
-link reset asserted in that time cancels the packet whole and never tears it,
-as in the write stages of a crossing. The configuration is frozen from a run
+link reset asserted in that time either cancels the packet whole or lets it
+take effect whole, and never tears it, as in the write stages of a crossing.
+In simulation without delays the packet always takes effect. The configuration is frozen from a run
 command until the run has ended. It reaches the core and the gate sequencer as
 a held bus, which every destination reads only once it has seen its run level.
 The core copies the settings into its own registers when it enters the run.

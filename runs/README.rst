@@ -54,3 +54,4 @@ Records
 * ``r01_first_synthesis.rst``: the cell count at 32 lanes and the choice of 16 lanes.
 * ``r02_sixteen_lanes.rst``: the outline at 52%, placed timing per clock, and the transmit outputs.
 * ``r03_transmit_registers.rst``: every clock and crossing bound met at placement.
+* ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -1,0 +1,54 @@
+Mutants
+=======
+
+``signoff run signoff/vostok_dcv.toml --only mutants`` on the first passing testbench (commit cc5d600)
+caught enough mutants to pass, with seven survivors in the default draw. Each survivor was given a
+better test in the testbench (commit 3b6409d). The check then read 28 of 30 mutants caught over all
+modules and 17 of 20 in control logic, against bars of 26 and 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 101
+     - ``!trailer_q`` stuck at 1 in the transmit framer's load of its output register
+     - Caught. ``tx_stalls`` has a second host that holds ``lnk_tx_ready`` low in 75% of cycles, so
+       each next header waits right behind a trailer.
+   * - 104
+     - Bit 12 of the gate sequencer's extraction spacing stuck at 0
+     - Caught. ``config`` checks ``gate_extract`` cycle by cycle at two extractions per bin and bins
+       of 8,192 to 16,383 gate cycles.
+   * - 100
+     - ``close_frame && close_handoff`` inverted as the condition that latches the incomplete flag
+     - Survives. The overflow core stops now require header bit 27 on the stopped frame and on no
+       other, in all four pair headers, and about 70 random core stops gave the same flags with and
+       without the mutant. No case that tells them apart was found.
+   * - 107
+     - ``start_done`` stuck at 1 in the core's capture of the configuration
+     - Survives. ``busy`` changes every setting between two runs while the core clock is held. The
+       settings are frozen from the run command until the run ends, so the core's copy cannot differ
+       from the held bus in legal use.
+   * - 29
+     - The frame store's state register loses its reset
+     - Survives. Core resets at 38 points across beats and gap fills, each followed by a checked run,
+       all passed. The minimum core reset (80 ns, about nine core cycles) outlasts a beat, so the
+       state returns to idle by itself.
+   * - 22
+     - The acquisition clock inverted at its clock gate
+     - Survives. The ingest inputs settle within their 5.0 ns budget, before the falling edge at
+       6.25 ns, so both edges capture the same words in a simulation without delays. Static timing
+       sees the difference.
+   * - 99
+     - ``test_mode`` inverted in the assertion output of a reset synchronizer, which removes the link
+       parser's tear guard in functional mode
+     - Survives. The guard acts only when the link reset falls in the setup window of the edge that
+       accepts a packet's last word, which a simulation without delays does not reach.
+
+Weakness left in the testbench: the model treats extractions around a core stop as zero for 2,000 ns
+after the restart. A core stop long enough to make the core pass hundreds of bins after the restart
+(80 us and more, early in a frame) outlasts that window, and a probe run then disagreed with the
+design in one bin, because the model added extractions that the design had counted as dropped. The
+stops in ``overflow`` are 10 and 20 us, which stay inside the window.
