@@ -8,7 +8,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
-.PHONY: all model bench synth floorplan place-global place cts route finish \
+.PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
         check-floorplan early ci signoff clean
 
 all: place
@@ -39,6 +39,9 @@ place: place-global
 cts:
 	$(ORFS) cts
 
+grt:
+	$(ORFS) grt
+
 route:
 	$(ORFS) route
 
@@ -53,7 +56,12 @@ check-floorplan: place
 
 # Constraints and taps on the placed database
 early: place
-	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early
+
+# Skew, insertion delay and timing after the clock tree
+clock-tree: cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl TIMING_STAGE=4_cts
 
 # What CI runs on every landing
 ci: model bench check-floorplan early

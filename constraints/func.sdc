@@ -45,3 +45,11 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 set budget [expr {0.55 * [get_property [get_clocks clk_gate] period]}]
 set_output_delay -clock clk_gate -max $budget [get_ports {gate_open gate_extract}]
 set_output_delay -clock clk_gate -min 0.0 [get_ports {gate_open gate_extract}]
+
+# Scan ports
+# With scan_en low, scan_in reaches only deselected scan inputs, and scan_out shows the last flip-flop of
+# a chain, which nothing reads in use. Both take the bound of an asynchronous port and no hold check.
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 8.51 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

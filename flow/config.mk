@@ -7,6 +7,7 @@ export NUM_CORES = 4
 # Sources
 export VERILOG_FILES = rtl/vostok_pkg.sv $(filter-out rtl/vostok_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE = constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
 
 # SRAM views from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -62,13 +63,18 @@ export PDN_TCL = flow/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = flow/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
+export PRE_RESIZE_TCL = flow/resize.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too.
+# The Liberty fanout limit of 8 binds the tree too. Buffers 300 um apart rather than 100 took 0.66 ns
+# off the core clock's insertion delay for 0.03 ns more skew. Timing is repaired in the hook, after the
+# SDC has been read again against the built tree.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/cts.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

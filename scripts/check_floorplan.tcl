@@ -365,7 +365,8 @@ foreach obstruction [$block(placed) getObstructions] {
 judge top_layer [expr {[llength $above] == 0}] "[llength $above] shapes above $::env(MAX_ROUTING_LAYER) [lrange $above 0 3]"
 
 # Scan chains
-# A chain runs from scan_in[k] through the scan inputs (SCD) of flip-flops of one clock to scan_out[k].
+# A chain runs from scan_in[k] through the scan inputs (SCD) of flip-flops of one clock to scan_out[k],
+# and never ends on a synchronizer's first stage.
 
 # Clock port or other source of a pin, through buffers and clock gates
 proc clock_source {iterm} {
@@ -397,57 +398,134 @@ proc clock_source {iterm} {
   }
   return ""
 }
+
+# Scan inputs and output ports that a net reaches, through buffers and delay cells
+# Repair can buffer a scan connection together with functional loads, so the whole buffer tree of an
+# output is searched rather than the first buffer found on it.
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Synchronizer first stage: D from a port, a tie cell or a flip-flop of another clock, through buffers
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {[$driver findITerm SCD] ne "NULL"} {
+      return [expr {[clock_source [$driver findITerm CLK]] ne [clock_source [$inst findITerm CLK]]}]
+    }
+    if {![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set stitched 0
 foreach bterm [$block(placed) getBTerms] {
-  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [llength [scan_loads [$bterm getNet]]] > 0} {
     incr stitched
   }
 }
 if {$stitched == 0} {
   report SKIP chains "scan_in drives no flip-flop yet, so there is no chain to trace before stitching"
 } else {
+  # Follow each chain from its scan_in to the port it reaches
   set broken {}
+  set visited {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block(placed) findBTerm "scan_in\[$chain\]"] getNet]
     set clocks {}
     set length 0
-    set current ""
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $current} {
-          continue
-        }
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next [$iterm getInst]
-        } elseif {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-          set next [$iterm getInst]
-        }
-      }
-      if {$next eq ""} {
+    set end ""
+    set last ""
+    while {$net ne "NULL"} {
+      set loads [scan_loads $net]
+      set flops [lsearch -all -inline -index 0 $loads flop]
+      set ports [lsearch -all -inline -index 0 $loads port]
+      if {[llength $flops] > 1} {
+        set end "a fork into [llength $flops] scan inputs"
         break
       }
-      set current $next
-      if {[$next findITerm SCD] ne "NULL"} {
-        incr length
-        dict set clocks [clock_source [$next findITerm CLK]] 1
-        set output [$next findITerm Q]
-      } else {
-        set output [$next findITerm X]
-      }
-      set net [$output getNet]
-      if {$length > 20000 || $net eq "NULL"} {
+      if {[llength $flops] == 0} {
+        set end [lindex $ports 0 1]
         break
       }
+      set next [lindex $flops 0 1]
+      if {[dict exists $visited $next]} {
+        set end "a loop or a shared flip-flop at [$next getName]"
+        break
+      }
+      dict set visited $next $chain
+      set last $next
+      incr length
+      dict set clocks [clock_source [$next findITerm CLK]] 1
+      set net [[$next findITerm Q] getNet]
     }
-    set ends [expr {$net ne "NULL" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] "scan_out\[$chain\]"] >= 0}]
-    if {!$ends || [dict size $clocks] != 1} {
-      lappend broken "chain $chain: $length flip-flops, clocks [dict keys $clocks], reaches scan_out: $ends"
+    set ends [expr {$end eq "scan_out\[$chain\]"}]
+    if {$last ne "" && [first_stage $last]} {
+      lappend broken "chain $chain ends on the synchronizer first stage [$last getName]"
+    } elseif {!$ends || [dict size $clocks] != 1} {
+      lappend broken "chain $chain: $length flip-flops, clocks [dict keys $clocks], ends at '$end'"
     } else {
       puts "Chain $chain: $length flip-flops on [dict keys $clocks]"
     }
   }
-  judge chains [expr {[llength $broken] == 0}] "$broken"
+
+  # Every scan flip-flop lies on exactly one chain
+  set outside 0
+  foreach inst [$block(placed) getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL" && ![dict exists $visited $inst]} {
+      incr outside
+    }
+  }
+  if {$outside > 0} {
+    lappend broken "$outside scan flip-flops on no chain"
+  }
+  judge chains [expr {[llength $broken] == 0}] "[dict size $visited] flip-flops on 8 chains $broken"
 }
 
 puts "check_floorplan: $failures failed"

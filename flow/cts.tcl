@@ -1,0 +1,15 @@
+# After the clock tree
+
+# Read the constraints again with the tree built
+# Port budgets count from the registers' mean clock arrival, which is only known once the tree exists,
+# and the flow no longer holds SDC_FILE here, so FUNC_SDC names the file.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
