@@ -36,16 +36,16 @@ place-global:
 place: place-global
 	$(ORFS) place
 
-cts:
+cts: place
 	$(ORFS) cts
 
-grt:
+grt: cts
 	$(ORFS) grt
 
-route:
+route: grt
 	$(ORFS) route
 
-finish:
+finish: route
 	$(ORFS) finish
 
 # Floorplan and scan targets on the legalized placement
