@@ -47,6 +47,15 @@ estimate marks as overflowed.
      - 18.7%
      - not routed
      - 0.866 mm2
+   * - r04 clock tree and global route
+     - 74d875f
+     - global route
+     - +0.537
+     - 0
+     - +0.029
+     - 0 (global route)
+     - not routed
+     - 1.025 mm2
 
 Records
 -------
@@ -54,4 +63,5 @@ Records
 * ``r01_first_synthesis.rst``: the cell count at 32 lanes and the choice of 16 lanes.
 * ``r02_sixteen_lanes.rst``: the outline at 52%, placed timing per clock, and the transmit outputs.
 * ``r03_transmit_registers.rst``: every clock and crossing bound met at placement.
+* ``r04_clock_tree.rst``: scan chains, the clock tree, repair after it, and global routing.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -19,5 +19,6 @@ gui::show {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 560 $::picture
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -width 800 $::picture
 } false
