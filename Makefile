@@ -2,14 +2,14 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
-WORK = build/orfs
+WORK ?= build/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
 .PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
-        check-floorplan early ci signoff clean
+        check-floorplan early views ci signoff clean
 
 all: place
 
@@ -17,9 +17,9 @@ all: place
 model:
 	python3 -m pytest -q -p no:cacheprovider model
 
-# Testbench on the RTL, and the mutants that it must catch
+# Testbench on the RTL, its coverage, and the mutants that it must catch
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Flow stages
 synth:
@@ -66,8 +66,25 @@ clock-tree: cts
 # What CI runs on every landing
 ci: model bench check-floorplan early
 
+# Hand-off views
+# Each Liberty view is written in a session of its own, one mode and one corner at a time.
+VIEWS = build/views
+views: finish
+	mkdir -p $(VIEWS)
+	for mode in func shift; do \
+	  for corner in slow fast typ; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner VIEW_MODE=$$mode \
+	      VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	  done; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_lef.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/vostok_dcv.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/vostok_dcv.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/vostok_dcv.spef
+	cp constraints/func.sdc constraints/shift.sdc constraints/shared.sdc $(VIEWS)/
+
 # Whole sign-off from a clean checkout
-signoff: finish
+signoff: finish views
 	$(SIGNOFF)
 
 clean:

@@ -45,10 +45,12 @@ export NOTCH_AREA = $(wordlist 9,12,$(OUTLINE))
 
 # Floorplan
 export REMOVE_ABC_BUFFERS = 1
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 export MAKE_TRACKS = flow/make_tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+export MAX_ROUTING_LAYER = Metal5
+export BLOCK_TOP_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
 
@@ -75,6 +77,9 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/route_blockages.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -34,7 +34,7 @@ puts "Notch: cut $removed rows back to x = [expr {$keep_ux / double($dbu)}] um"
 odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
 
 # Obstruct every routing layer of the block over the notch
-set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set top_level [[$tech findLayer $::env(BLOCK_TOP_LAYER)] getRoutingLevel]
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
     continue

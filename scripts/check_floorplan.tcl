@@ -32,7 +32,7 @@ proc microns {value} {
 }
 
 # Settings
-foreach name {RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO SRAM_CHANNEL
+foreach name {RESULTS_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER BLOCK_TOP_LAYER MACRO_PLACE_HALO SRAM_CHANNEL
               BLOCK_ASPECT NOTCH_WIDTH NOTCH_HEIGHT} {
   if {![info exists ::env($name)]} {
     puts "FAIL settings: $name is not set, so run the check through the flow's make"
@@ -173,7 +173,7 @@ foreach bterm [$block(placed) getBTerms] {
 judge notch_empty [expr {[llength $inside] == 0}] "[llength $inside] objects in the notch [lrange $inside 0 4]"
 
 # Routing obstructions over the notch on every layer the block uses
-set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set top_level [[$tech findLayer $::env(BLOCK_TOP_LAYER)] getRoutingLevel]
 set missing {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} {
@@ -339,8 +339,10 @@ judge pins [expr {[llength $wrong] == 0}] "[dict size $position] signal pins [lr
 
 # Routing layers
 # Signals stay within Metal1 to TopMetal1, and nothing at all is drawn on TopMetal2.
-set ok [expr {$::env(MAX_ROUTING_LAYER) eq "TopMetal1" && [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] >= 1}]
-judge routing_settings $ok "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER), MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
+set signal_top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set ok [expr {$::env(BLOCK_TOP_LAYER) eq "TopMetal1" && $signal_top <= $top_level
+  && [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] >= 1}]
+judge routing_settings $ok "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER), MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), BLOCK_TOP_LAYER $::env(BLOCK_TOP_LAYER)"
 set above {}
 foreach net [$block(placed) getNets] {
   foreach swire [$net getSWires] {
@@ -362,7 +364,7 @@ foreach obstruction [$block(placed) getObstructions] {
     lappend above "obstruction on [$layer getName]"
   }
 }
-judge top_layer [expr {[llength $above] == 0}] "[llength $above] shapes above $::env(MAX_ROUTING_LAYER) [lrange $above 0 3]"
+judge top_layer [expr {[llength $above] == 0}] "[llength $above] shapes above $::env(BLOCK_TOP_LAYER) [lrange $above 0 3]"
 
 # Scan chains
 # A chain runs from scan_in[k] through the scan inputs (SCD) of flip-flops of one clock to scan_out[k],

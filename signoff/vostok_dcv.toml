@@ -1,13 +1,18 @@
 # Vostok-DCV sign-off configuration
 
-include = "signoff/vostok_dcv.limits.toml"
+include = ["signoff/vostok_dcv.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# Flow results
+# The work folder can be moved with -D work=FOLDER, to judge a second build beside the first.
+[vars]
+work = "build/orfs"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/vostok_dcv/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/vostok_dcv/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/vostok_dcv/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/vostok_dcv/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/vostok_dcv/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/vostok_dcv/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -31,3 +36,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted at the floorplan, and the RTL only declares the ports"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["stop_req_core", "stop_req_acq", "stop_req_gate", "stop_req_link"]
+reason = "stop requests are asynchronous levels from the chip's clock controller, taken by a two-flop synchronizer on the free-running clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ext_fifo.wr_gray", "u_ext_fifo.rd_gray", "u_ext_fifo.wr_bin[2]", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_bin[4]"]
+reason = "Gray-coded FIFO pointers; the top bit of the binary write pointer equals the Gray one, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_config.run_core", "u_link.u_config.run_acq", "u_link.u_config.run_gate", "u_core_ctrl.in_run", "u_core_ctrl.core_active", "u_ingest_packer.in_run", "u_gate_sequencer.in_run", "u_stop_acq.stop_ack"]
+reason = "run toggles and their acknowledges, and status levels read by the link, each a single bit that changes once per handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.g_replica[0].replica_n", "u_rst_acq.g_replica[0].replica_n", "u_rst_gate.g_replica[0].replica_n"]
+reason = "the released state of each domain reset, reported to the link run control"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_acq_n", "rst_gate_n", "rst_link_n", "rst_por_n"]
+modes = ["func"]
+reason = "domain and power-on resets, asserted asynchronously and released through each domain's own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ext_fifo.storage", "u_tx_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_config.cfg_*"]
+reason = "run settings, frozen in the link domain while a run is active and taken behind the synchronized run toggle"

@@ -1,0 +1,22 @@
+# Routing blockages over the memories
+
+# Keep signal wires off Metal4 over each SRAM
+# The macros' supply pins run upright on Metal4 across their whole height, with the Metal5 straps'
+# vias on them. Signal wires that the global router sent between those pins broke spacing and shorted
+# to them by the thousand in detailed routing, so signals and clocks cross a memory on Metal5 only.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set metal4 [$tech findLayer Metal4]
+set blockages 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr blockages
+}
+if {$blockages == 0} {
+  error "No memory to block"
+}
+puts "Blocked Metal4 over $blockages memories"
