@@ -9,7 +9,9 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
 .PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
-        check-floorplan early views ci signoff clean
+        check-floorplan early views ci signoff clean \
+        clock-tree-final four-state check-crossing-resets four-state-planted \
+        check-crossing-resets-planted own-checks
 
 all: place
 
@@ -64,7 +66,7 @@ clock-tree: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl TIMING_STAGE=4_cts
 
 # What CI runs on every landing
-ci: model bench check-floorplan early
+ci: model bench check-floorplan early check-crossing-resets-planted
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, one mode and one corner at a time.
@@ -83,9 +85,50 @@ views: finish
 	cp $(RESULTS)/6_final.spef $(VIEWS)/vostok_dcv.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/shared.sdc $(VIEWS)/
 
+# Own checks on the routed design
+# Each reads the flow's results as they are and fails when they are missing, so none of them starts
+# the flow again.
+NETLIST ?= $(RESULTS)/6_final.v
+IR_DIR ?= build/signoff/vostok_dcv/ir
+
+clock-tree-final:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl TIMING_STAGE=6_final
+
+four-state:
+	python3 scripts/four_state_sim.py --netlist $(NETLIST) --out build/four_state/run
+
+check-crossing-resets:
+	python3 scripts/check_crossing_resets.py $(NETLIST) --work build/r7
+
+# Planted faults that each own check must catch
+four-state-planted:
+	python3 scripts/four_state_sim.py --netlist $(NETLIST) --case tests/cases/four_state_no_reset.sed \
+	  --expect-unknown core_busy --out build/four_state/planted
+
+check-crossing-resets-planted:
+	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
+	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
+
+OWN_CHECKS = clock-tree-final four-state check-crossing-resets
+PLANTED_CHECKS = four-state-planted check-crossing-resets-planted
+
+own-checks:
+	@mkdir -p build/own_checks
+	@failed=0; \
+	for check in $(OWN_CHECKS) $(PLANTED_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/own_checks/$$check.log 2>&1; then \
+	    echo "PASS $$check"; \
+	  else \
+	    echo "FAIL $$check, see build/own_checks/$$check.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 # Whole sign-off from a clean checkout
+# The sign-off run comes first, because the current density check reads its supply analysis.
 signoff: finish views
 	$(SIGNOFF)
+	$(MAKE) --no-print-directory own-checks
 
 clean:
 	rm -rf build/orfs build/signoff

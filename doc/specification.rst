@@ -949,13 +949,27 @@ the notch, and no wire or supply shape enters it.
    * - clock control and resets
      - beside each domain's clock
 
-Signal routing uses Metal1 to TopMetal1, and TopMetal2 is left to the chip.
+The block uses Metal1 to TopMetal1, and TopMetal2 is left to the chip. Signal
+wires are routed on Metal2 to TopMetal1, and clock nets on Metal4 to
+TopMetal1, whose resistance is a quarter of the lower layers' or less.
+TopMetal1 also carries the supply straps, which are the block's supply pins,
+and its routing tracks are 3.78 um apart so that wires on neighbouring tracks
+keep their spacing. Over the SRAMs, Metal4 is blocked for routing, because it
+holds the macros' own supply pins and the vias of their grid, so wires cross a
+memory on Metal5 and TopMetal1.
+
 The grid has Metal1 followpins, Metal5 straps, and TopMetal1 straps that carry
 the block's supply pins. Metal5 straps cross each SRAM's Metal4 supply pins.
-Static IR drop is held to 3% of the supply on VDD and on VSS, fed where the
-chip's TopMetal2 straps would land, and the current density in every strap and
-via stays within the technology's DC limits. Each root clock gate sits near the
-centre of its domain's registers, and the tree is built below it.
+Static IR drop is held to 3% of the supply on VDD and on VSS, and the current
+density in every strap and via stays within the technology's DC limits. The
+chip is taken to cross the block with horizontal TopMetal2 straps, a VDD and a
+VSS strap in every 150 um (VDD at 37.5 um and VSS at 112.5 um in each period).
+The drop is computed with the block fed wherever such a strap meets a
+TopMetal1 strap of its net. If the chip's grid is coarser, the drop grows and
+must be computed again.
+
+Each root clock gate sits near the centre of its domain's registers, and the
+tree is built below it.
 
 
 Timing budgets

@@ -1,10 +1,9 @@
 # Routing layers
 
-# Keep signals off TopMetal1 and TopMetal2, and clocks on Metal4 and Metal5
-# TopMetal1 carries the block's supply straps and TopMetal2 is the chip's. Signal wires on TopMetal1
-# left spacing violations that detailed routing did not clear. The tree builder estimates clock wires
-# on Metal4 and Metal5 (flow/parasitics.tcl).
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+# Keep TopMetal2 free for the chip, and clocks on Metal4 and above
+# The tree builder estimates clock wires on Metal4 and Metal5 (flow/parasitics.tcl). TopMetal1 is
+# open to both, because it is the only layer on which a wire can cross an SRAM upright.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
 
 # Reserve capacity on the crowded lower layers
 set_global_routing_layer_adjustment Metal2 0.65

@@ -3,7 +3,7 @@
 # Keep signal wires off Metal4 over each SRAM
 # The macros' supply pins run upright on Metal4 across their whole height, with the Metal5 straps'
 # vias on them. Signal wires that the global router sent between those pins broke spacing and shorted
-# to them by the thousand in detailed routing, so signals and clocks cross a memory on Metal5 only.
+# to them by the thousand in detailed routing, so wires cross a memory on Metal5 and TopMetal1 only.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set metal4 [$tech findLayer Metal4]

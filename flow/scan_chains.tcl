@@ -95,6 +95,14 @@ proc scan_can_end {inst} {
   if {[string match sg13g2_tie* $master]} {
     return 0
   }
+
+  # End only on a flip-flop that a reset clears
+  # scan_out shows the last flip-flop in functional mode too, and one without a reset leaves it unknown
+  # after reset until its data is written.
+  lassign [scan_driver_of [[$inst findITerm RESET_B] getNet]] kind reset_source
+  if {$kind eq "inst" && [string match sg13g2_tie* [[$reset_source getMaster] getName]]} {
+    return 0
+  }
   if {[dict exists $::scan_clocks $source] && [dict get $::scan_clocks $source] ne [dict get $::scan_clocks $inst]} {
     return 0
   }

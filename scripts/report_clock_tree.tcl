@@ -10,9 +10,16 @@ set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? min($::env(INS
 set corner slow
 
 # Load the stage with propagated clocks
+# The routed stage reads its extracted parasitics, earlier stages the placement estimate.
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 sta::worst_slack_cmd max
 
 # Late arrival of the rising clock at a pin, by clock, at one corner
@@ -51,7 +58,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Judge each clock
-puts "Clock tree of $stage at the $corner corner, placement parasitics"
+puts "Clock tree of $stage at the $corner corner, $parasitics"
 set failures 0
 foreach clock [lsort [dict keys $registers]] {
   set times [dict get $registers $clock]
