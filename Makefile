@@ -10,8 +10,9 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
 .PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
         check-floorplan early views ci signoff clean \
-        clock-tree-final four-state check-crossing-resets four-state-planted \
-        check-crossing-resets-planted own-checks
+        clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
+        four-state-planted check-crossing-resets-planted check-current-density \
+        check-current-density-planted own-checks
 
 all: place
 
@@ -100,17 +101,32 @@ four-state:
 check-crossing-resets:
 	python3 scripts/check_crossing_resets.py $(NETLIST) --work build/r7
 
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(NETLIST)
+
+check-current-density:
+	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(RESULTS)/6_final.odb
+
 # Planted faults that each own check must catch
 four-state-planted:
 	python3 scripts/four_state_sim.py --netlist $(NETLIST) --case tests/cases/four_state_no_reset.sed \
 	  --expect-unknown core_busy --out build/four_state/planted
 
+scan-shift-planted:
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --faults tests/cases/scan_shift_faults.txt \
+	  --build build/scan_shift/planted; test $$? -eq 1
+
+check-current-density-planted:
+	python3 scripts/check_current_density.py --ir-dir tests/cases/current_density_planted \
+	  --odb $(RESULTS)/6_final.odb; test $$? -eq 1
+
 check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
 
-OWN_CHECKS = clock-tree-final four-state check-crossing-resets
-PLANTED_CHECKS = four-state-planted check-crossing-resets-planted
+OWN_CHECKS = clock-tree-final scan-shift four-state check-crossing-resets check-current-density
+PLANTED_CHECKS = scan-shift-planted four-state-planted check-crossing-resets-planted \
+                 check-current-density-planted
 
 own-checks:
 	@mkdir -p build/own_checks

@@ -99,8 +99,10 @@ Findings
        write stage inputs, which is to be bounded by a timing constraint
        (Vostok-DCV specification, section Known limits).
      - ``min_resets``, in zero-delay simulation only, which cannot show the
-       setup-window case. The crossing reset structure check is not yet
-       written
+       setup-window case. The crossing reset structure check
+       (``check-crossing-resets``) finds one flip-flop against the rule, the
+       transmit framer's ``full_q`` (Vostok-DCV specification, section Known
+       limits)
    * - R8
      - The power-on reset cleared the crossings but not the logic that feeds
        them. With ``rst_link_n`` released 200 ns earlier, ``lnk_rx_ready``

@@ -765,10 +765,41 @@ clocks run at their own periods.
 In ``shift``, ``test_mode`` is held at 1. This holds every synchronized reset
 and every assertion synchronizer inactive and opens every root clock gate
 through its test enable. ``scan_en`` is held at 1, and the tester drives all
-four clock ports at 25 MHz. There are eight chains (``scan_in[7:0]``,
-``scan_out[7:0]``), and each stays inside one domain, so no lockup latches are
-needed. No chain ends on a synchronizer's first stage. The scan ports are
-declared in the RTL, and ``scan_out`` is tied to 0 until scan is inserted.
+four clock ports at 25 MHz. The tester must also hold the five reset ports
+high. The flip-flops of the reset synchronizers and their replicas are on the
+chains and are cleared by the raw reset, which ``test_mode`` does not mask, so
+a reset port held low during shift breaks the chain that holds them.
+
+There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), and each stays
+inside one domain, so no lockup latches are needed. No chain ends on a
+synchronizer's first stage, and every chain ends on a flip-flop that a reset
+clears, so ``scan_out`` is known after reset in ``func`` too. The scan ports
+are declared in the RTL, and ``scan_out`` is tied to 0 until scan is inserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Contents
+   * - 0 to 4
+     - ``clk_core``
+     - 1,137 or 1,138
+     - the core domain, split by location
+   * - 5
+     - ``clk_acq``
+     - 980
+     - the acquisition domain
+   * - 6
+     - ``clk_gate``
+     - 80
+     - the gate domain
+   * - 7
+     - ``clk_link``
+     - 952
+     - the link domain
 
 
 Crossings
@@ -1065,6 +1096,15 @@ These are weaknesses of the design as built, and you should plan around them.
        simulation shows. It is to be bounded by a timing constraint, which
        the constraints do not yet contain. At present only the general bound
        of one core period on the reset inputs applies.
+   * - Link reset on a taken transmit word
+     - ``lnk_tx_valid`` falls as soon as ``rst_link_n`` is asserted, and the
+       transmit register ``full_q``, which only the power-on reset clears,
+       samples the handshake through it. A link reset asserted inside the
+       setup window of a ``clk_link`` edge on which the host takes a word can
+       therefore leave the word both sent and offered again, or taken by
+       neither side, and the host sees the same race at its own input. The
+       crossing reset check reports this flip-flop. Assert ``rst_link_n``
+       while ``lnk_tx_ready`` is low or with ``clk_link`` stopped.
    * - ``DRAIN`` waits for every acknowledge
      - A domain leaves its run only on its own clock. After an acquisition
        stop ends a run with ``ACQ_STOP``, ``DRAIN`` waits for the acquisition
@@ -1187,12 +1227,38 @@ name.
        The next run at one extraction per bin puts its first extraction in
        bin 0.
 
-Besides the testbench, the project's floorplan check measures utilization over
-the L on the floorplan database after scan replacement and traces every scan
-chain. It reports the chain check as skipped until the chains are stitched.
-The project's other checks are not yet written. They are a short four-state
-simulation in which no control output is unknown after reset, skew and
-insertion delay in each domain, current density, and the reset structure at
-every crossing. The reset structure check is to find no flip-flop cleared only
-by the power-on reset whose enable or data cone holds a flip-flop cleared
-asynchronously by a domain reset.
+Besides the testbench, the project runs its own checks on the layout. You run
+them with ``make own-checks`` after the flow, and ``make signoff`` runs them
+after the sign-off command. Each fails when its input is missing, and each is
+seen to fail on a planted fault in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it holds
+   * - ``check-floorplan``
+     - utilization over the L on the placed database after scan replacement,
+       the notch, macros, pins, layers, and a trace of every scan chain
+   * - ``clock-tree-final``
+     - skew at most 0.6 ns and insertion delay at most 2.7 ns in each domain,
+       at the slow corner with the extracted parasitics
+   * - ``scan-shift``
+     - every chain shifts 0s, 1s and a pseudo-random sequence from
+       ``scan_in`` to ``scan_out`` with exactly its traced length, in Icarus
+       on cells imported from Liberty, with ``test_mode`` and ``scan_en`` at 1
+       and the reset ports high
+   * - ``four-state``
+     - after a power-up reset at the minimum lengths, with the data inputs
+       unknown, no control output (``stop_ack_*``, ``core_busy``,
+       ``lnk_rx_ready``, ``lnk_tx_valid``, ``gate_open``, ``gate_extract``,
+       ``scan_out``) is unknown for 10 us, in Icarus with the kit's cell
+       models. ``lnk_tx_data`` is judged only while ``lnk_tx_valid`` is high
+   * - ``check-crossing-resets``
+     - no flip-flop cleared only by the power-on reset has, in its data or
+       enable cone, a flip-flop that a domain reset clears asynchronously
+       (design review case R7), with ``test_mode`` and ``scan_en`` at 0
+   * - ``check-current-density``
+     - every supply wire and via carries no more than the technology LEF's
+       DC current limit, from the sign-off command's supply analysis
