@@ -9,7 +9,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
 
 .PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
-        check-floorplan early views ci signoff clean \
+        check-floorplan early eco views ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
         check-current-density-planted own-checks
@@ -68,6 +68,17 @@ clock-tree: cts
 
 # What CI runs on every landing
 ci: model bench check-floorplan early check-crossing-resets-planted
+
+# Timing ECO on the routed database
+# The repair runs as a flow variant of its own, so the routed base stays as the flow made it.
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_start.spef
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, one mode and one corner at a time.

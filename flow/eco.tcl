@@ -1,0 +1,123 @@
+# Timing ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+
+# Read the constraints again with the tree built
+# Port budgets follow the built tree, and the scan enable and test mode stay free so that shift paths
+# are repaired too, as in placement.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+# Read the routed wires' parasitics for both corners
+# They come from the flow's final report. Extracting here would drop the router's patches from the
+# wires that stay, and detailed routing would then find them short of minimum area.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+}
+puts "Before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Record each net's pins and each cell's place and size
+# A net whose pins change, or that touches a cell that moves or is resized, loses its wires and is
+# routed again; every other wire stays as it is.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_nets [$net getName] [net_pins $net]
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair slew, capacitance, fanout, setup and hold
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Unroute what changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+# Unroute every net on a macro pin or a block pin too
+# The router's stored access to these off-grid pins has diagonal pieces, which it cannot read back
+# (DRT-1010), so those nets are routed again as well.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set off_grid [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set off_grid 1
+    }
+  }
+  if {$off_grid} {
+    dict set changed [$net getName] 1
+  }
+}
+set unrouted 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "ECO: [dict size $changed] nets changed or on off-grid pins, $unrouted of them unrouted"
+global_route -end_incremental
+
+# Route again, repair antennas and fill
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
