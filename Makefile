@@ -71,40 +71,41 @@ ci: model bench check-floorplan early check-crossing-resets-planted
 
 # Timing ECO on the routed database
 # The repair runs as a flow variant of its own, so the routed base stays as the flow made it.
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
+FINAL = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
 eco: finish
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_eco_start.spef
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_start.sdc
+	cp $(RESULTS)/6_final.spef $(FINAL)/6_eco_start.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 
 # Hand-off views
 # Each Liberty view is written in a session of its own, one mode and one corner at a time.
 VIEWS = build/views
-views: finish
+views: eco
 	mkdir -p $(VIEWS)
 	for mode in func shift; do \
 	  for corner in slow fast typ; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner VIEW_MODE=$$mode \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner VIEW_MODE=$$mode \
 	      VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
 	  done; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_lef.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/vostok_dcv.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/vostok_dcv.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/vostok_dcv.spef
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_lef.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/vostok_dcv.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/vostok_dcv.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/vostok_dcv.spef
 	cp constraints/func.sdc constraints/shift.sdc constraints/shared.sdc $(VIEWS)/
 
 # Own checks on the routed design
 # Each reads the flow's results as they are and fails when they are missing, so none of them starts
 # the flow again.
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(FINAL)/6_final.v
 IR_DIR ?= build/signoff/vostok_dcv/ir
 
 clock-tree-final:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl TIMING_STAGE=6_final
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl TIMING_STAGE=6_final
 
 four-state:
 	python3 scripts/four_state_sim.py --netlist $(NETLIST) --out build/four_state/run
@@ -116,7 +117,7 @@ scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST)
 
 check-current-density:
-	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(RESULTS)/6_final.odb
+	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(FINAL)/6_final.odb
 
 # Planted faults that each own check must catch
 four-state-planted:
@@ -129,7 +130,7 @@ scan-shift-planted:
 
 check-current-density-planted:
 	python3 scripts/check_current_density.py --ir-dir tests/cases/current_density_planted \
-	  --odb $(RESULTS)/6_final.odb; test $$? -eq 1
+	  --odb $(FINAL)/6_final.odb; test $$? -eq 1
 
 check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
@@ -153,7 +154,7 @@ own-checks:
 
 # Whole sign-off from a clean checkout
 # The sign-off run comes first, because the current density check reads its supply analysis.
-signoff: finish views
+signoff: eco views
 	$(SIGNOFF)
 	$(MAKE) --no-print-directory own-checks
 

@@ -12,9 +12,8 @@ gui::show {
   gui::set_display_controls "Layers/Metal1" visible false
   gui::set_display_controls "Layers/Metal2" visible false
   gui::set_display_controls "Layers/Metal3" visible false
-  gui::set_display_controls "Layers/Metal4" visible false
   gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true

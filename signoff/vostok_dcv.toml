@@ -9,10 +9,11 @@ patience = 4
 [vars]
 work = "build/orfs"
 
+# The routed database is the timing ECO's, which repairs the routed flow result in place.
 [files]
 synth = "$work/results/ihp-sg13g2/vostok_dcv/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/vostok_dcv/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/vostok_dcv/base/6_final.gds"
+odb = "$work/results/ihp-sg13g2/vostok_dcv/eco/6_final.odb"
+gds = "$work/results/ihp-sg13g2/vostok_dcv/eco/6_final.gds"
 
 # Modes
 [[mode]]
