@@ -906,9 +906,11 @@ The outline is an L, cut from a 1.3:1 bounding box by the converter's notch at
 the lower left, which takes 40% of the width by 45% of the height. Utilization
 counts standard cells and macros over the L, not the bounding box, and the
 starting 52% is measured on the floorplan database right after scan
-replacement. The figures below are the plan's estimate at 31,000 cells. They
-stand until the cell area at 16 lanes has been measured, and the outline is
-frozen with the RTL.
+replacement. The table below is the plan's first estimate at 31,000 cells.
+The outline was then sized from the measured cell area at 16 lanes (0.866 mm2
+after scan replacement) and is frozen with the RTL: a bounding box of
+2,406.72 x 1,852.20 um (4.458 mm2), a notch of 962.88 x 835.38 um, and an L
+core of 3.56 mm2 inside a 10 um margin, at 51.97% utilization over the L.
 
 .. list-table::
    :header-rows: 1

@@ -51,60 +51,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Buffer each extracted net over its slew or capacitance limit beside its driver
-# repair_design judges estimated wires, which miss the routed detours round the SRAMs, so it left the
-# SRAM outputs at up to 149 fF against 64 fF (run r08).
-set report $::env(RESULTS_DIR)/6_eco_electrical.rpt
-report_check_types -max_slew -max_capacitance -violators > $report
-set input [open $report]
-set nets {}
-foreach line [split [read $input] "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
-    }
-  }
-}
-close $input
-set drives 0
-foreach name [dict keys $nets] {
-  set net [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [llength [get_pins -quiet -of_objects $net]] < 2} {
-    continue
-  }
-  set box [[sta::sta_to_db_pin $driver] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  insert_buffer -net $name -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_[incr drives] \
-    -net_name eco_drive_net_$drives -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-puts "ECO: buffered $drives of [dict size $nets] nets over their slew or capacitance limit"
-
-# Buffer every data input port
-# The flow buffers no port that is unconnected or under case analysis at the floorplan, which leaves
-# scan_in, scan_en and test_mode driving logic straight from the pin.
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [string match clk_* [$bterm getName]] || $net eq "NULL"} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 5000)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 5000)}]
-  incr buffered
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_port_$buffered \
-    -net_name eco_port_net_$buffered -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-puts "ECO: buffered $buffered input ports"
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -57,6 +57,67 @@ estimate marks as overflowed.
      - not routed
      - 1.025 mm2
 
+   * - r05 first detailed route
+     - 928a29f
+     - detailed route, stopped in pass 11
+     - +0.02 (global route)
+     - 0
+     - not read
+     - 0 (global route)
+     - 2,152 router violations
+     - 1.025 mm2
+   * - r06 first GDS
+     - 22b3435
+     - GDS, whole sign-off run
+     - -1.915 (sign-off)
+     - -18.53
+     - -0.046
+     - 0 (global route)
+     - 0 router, kit deck clean
+     - 1.033 mm2
+   * - r07 TopMetal1 open
+     - 7678a9e
+     - global route, stopped in detailed route
+     - -0.494 (global route)
+     - not read
+     - not read
+     - 0 (global route)
+     - not routed
+     - not read
+   * - r08 first full pass, timing ECO
+     - b8305ec
+     - GDS after the ECO, whole sign-off run
+     - +0.092
+     - 0
+     - -0.034 (shift, fast); +0.016 in func
+     - 0 (global route)
+     - 0 router, kit deck clean
+     - 1.029 mm2
+   * - r09 ECO with driver and port buffers
+     - 8e0755a
+     - GDS after the ECO, timing and routing checks only
+     - +0.083
+     - 0
+     - -0.027 (func, slow)
+     - 0 (global route)
+     - 3 router shorts
+     - not read
+
+From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
+clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
+Area is the sign-off command's ``cell_area_um2`` (standard cells without fill, SRAM aside).
+
+``signoff.csv`` holds the main figures that the sign-off command's record check compares with. It is
+written by ``signoff run signoff/vostok_dcv.toml -D work=build/r08 --record`` from run r08's database,
+and is renewed the same way after a change that moves them.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands since commit cc5d600. No run from r05 on changed it. From now on an
+RTL change needs a reason from a report, a review or a failing test, and its run record gives that
+reason.
+
 Records
 -------
 
@@ -64,4 +125,9 @@ Records
 * ``r02_sixteen_lanes.rst``: the outline at 52%, placed timing per clock, and the transmit outputs.
 * ``r03_transmit_registers.rst``: every clock and crossing bound met at placement.
 * ``r04_clock_tree.rst``: scan chains, the clock tree, repair after it, and global routing.
+* ``r05_detailed_route.rst``: detailed routing blocked by wires over the SRAMs, and the Metal4 blockage.
+* ``r06_first_gds.rst``: the first GDS and whole sign-off run, and the detours round the SRAMs.
+* ``r07_topmetal1_tracks.rst``: TopMetal1 tracks lost to the global router's reduction.
+* ``r08_first_full_pass.rst``: the first full pass, with the timing ECO.
+* ``r09_eco_buffers.rst``: an ECO that buffers violating nets on the routed database, not kept.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -45,10 +45,21 @@ Sign-off
            fail hold/shift/typ_1p20V_25C: -0.009595 ns (at least 0), scan_in[0] to u_fs_ram_0/rdata[9]$_DFF_P_/SCD
            fail hold/shift/fast_1p32V_m40C: -0.033622 ns (at least 0), scan_in[0] to u_fs_ram_0/rdata[9]$_DFF_P_/SCD
 
-Setup and hold in the functional mode are met at every corner. Every other check but record passed
-(see the table in ``README.rst`` of this folder for the figures).
+Setup and hold in the functional mode are met at every corner. The other 27 checks passed, record
+aside, which had no row to compare with yet:
 
-The own checks on this database (``make own-checks WORK=build/r08``):
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5626 s
+   PASS  lvs          11 of 11 items passed, 737 s
+   PASS  gatesim      24 of 24 items passed, 664 s
+   PASS  ir           2 of 2 items passed, 687 s
+   figures: ... cell_area_um2=1.0291e+06 wire_length_um=3.0014e+06 power_mw=79.29 period_ns=8.51
+            setup_slack_ns=0.092224 hold_slack_ns=-0.033622 ...
+   SIGNOFF FAIL vostok_dcv (not signed off): 27 passed; failed: slack, electrical, record
+
+The own checks on this database (each own-check target with ``WORK=build/r08``, and
+``IR_DIR=build/signoff/r08eco/ir`` for the current density):
 
 .. code-block:: text
 
@@ -56,6 +67,9 @@ The own checks on this database (``make own-checks WORK=build/r08``):
    scan_shift: 8 passed, 0 failed
    FOUR-STATE PASS: no control output unknown from 232.001 to 10232.001 ns
    CROSSING RESETS FAIL: 1 violation in 4 domain resets, 1909 crossing flip-flops checked
+   CURRENT DENSITY PASS: 693,950 wire segments and 50,255 cut arrays checked   (worst 25.09%, Metal1)
+
+Every planted case of the own checks failed its check, as it must.
 
 Cause and next step
 -------------------
@@ -63,6 +77,6 @@ Cause and next step
 ``repair_design`` in the ECO judges estimated wires, not the extracted ones, so it saw neither the
 SRAM outputs' long nets nor the frame store's 3.2 ns slews. The flow buffers no port that is
 unconnected or under case analysis at the floorplan, so ``scan_in``, ``scan_en`` and ``test_mode``
-drive logic straight from the pin, and the shift-mode hold miss is the unbuffered ``scan_in[0]``. The
-ECO now buffers each extracted net over its limit beside its driver and every data input port at its
-pin, ahead of the repair (run r09).
+drive logic straight from the pin, and the shift-mode hold miss is the unbuffered ``scan_in[0]``. A second
+version of the ECO that buffers each extracted net over its limit beside its driver, and every data
+input port at its pin, ahead of the repair was tried in run r09.
