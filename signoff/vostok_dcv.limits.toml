@@ -98,3 +98,8 @@ max = 6
 [[goal]]
 figure = "bench_restart_latency_cycles"
 max = 6
+
+# Frozen outline: bounding box of the L at 52% starting utilization, 2,406.72 x 1,852.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 4458000
