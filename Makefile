@@ -6,7 +6,7 @@ WORK ?= build/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/vostok_dcv/base
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
-SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
+SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
 
 .PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
         check-floorplan early eco views ci signoff clean \
@@ -70,14 +70,20 @@ clock-tree: cts
 ci: model bench check-floorplan early check-crossing-resets-planted
 
 # Timing ECO on the routed database
-# The repair runs as a flow variant of its own, so the routed base stays as the flow made it.
+# The repair runs as a flow variant of its own, so the routed base stays as the flow made it. It reads
+# the sign-off command's extraction of the routed base, first in shift mode for hold, then in the
+# functional mode.
 FINAL = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
+ECO_EXTRACTION = $(WORK)/signoff_pre_eco
+ECO_SPEF = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+           ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
 eco: finish
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_start.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_start.sdc
-	cp $(RESULTS)/6_final.spef $(FINAL)/6_eco_start.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+	$(SIGNOFF) --only parasitics -D variant=base --out $(ECO_EXTRACTION)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl $(ECO_SPEF)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 

@@ -8,6 +8,7 @@ export NUM_CORES = 4
 export VERILOG_FILES = rtl/vostok_pkg.sv $(filter-out rtl/vostok_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SDC_FILE = constraints/func.sdc
 export FUNC_SDC = $(SDC_FILE)
+export SHIFT_SDC = constraints/shift.sdc
 
 # SRAM views from the kit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -64,6 +65,12 @@ export PRE_PDN_TCL = flow/scan_replace.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # Placement
+# The read registers of the memories are placed at their output pins before global placement. Repair
+# works to 80% of the Liberty slew and capacitance limits, because the estimated wires miss the
+# detours round the memories' Metal4 blockage (run r08).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/memory_registers.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export PRE_RESIZE_TCL = flow/resize.tcl

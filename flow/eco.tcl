@@ -1,33 +1,32 @@
 # Timing ECO on the routed block
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_start.odb 6_eco_start.sdc
-set block [ord::get_db_block]
-
-# Read the constraints again with the tree built
+# Read the shift session's database with the functional constraints
 # Port budgets follow the built tree, and the scan enable and test mode stay free so that shift paths
 # are repaired too, as in placement.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_shift.odb 6_eco_start.sdc
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_propagated_clock [all_clocks]
 
-# Read the routed wires' parasitics for both corners
-# They come from the flow's final report. Extracting here would drop the router's patches from the
-# wires that stay, and detailed routing would then find them short of minimum area.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
-}
+# Read the sign-off extraction of the routed wires
+# The repair then sees the detours and the maximum RC that sign-off times, not the flow's nominal
+# extraction (run r08). Extracting here would also drop the router's patches from the wires that stay,
+# and detailed routing would then find them short of minimum area.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 puts "Before the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Record each net's pins and each cell's place and size
-# A net whose pins change, or that touches a cell that moves or is resized, loses its wires and is
-# routed again; every other wire stays as it is.
+# Read the record of the routed database
+# A net whose pins changed in either session, or that touches a cell that moved or was resized, loses
+# its wires and is routed again; every other wire stays as it is.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -36,19 +35,19 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set before_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before_nets [$net getName] [net_pins $net]
-}
 set before_cells {}
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set record [open $::env(RESULTS_DIR)/6_eco_start.record]
+while {[gets $record line] >= 0} {
+  lassign $line kind name value
+  if {$kind eq "net"} {
+    dict set before_nets $name $value
+  } else {
+    dict set before_cells $name $value
+  }
 }
+close $record
 
 # Repair slew, capacitance, fanout, setup and hold
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
@@ -56,6 +55,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
+puts "Functional mode after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
 
 # Unroute what changed
 set changed {}

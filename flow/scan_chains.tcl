@@ -164,7 +164,8 @@ foreach {clock chains} $plan {
     set members [concat [lreplace $members $last $last] [list $tail]]
 
     # Connect scan_in, each flip-flop's scan input to the previous output, and the last output to scan_out
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Both scan ports get a buffer, since the flow's port buffering ran while they were still unconnected.
+    set previous [buffer_port "scan_in\[$chain\]" sg13g2_buf_2]
     foreach inst $members {
       set scan_input [$inst findITerm SCD]
       $scan_input disconnect
@@ -189,6 +190,7 @@ foreach {clock chains} $plan {
       }
     }
     $port connect $previous
+    buffer_port "scan_out\[$chain\]" sg13g2_buf_2
     puts [format "Scan chain %d on %s: %d flip-flops, %s to %s" $chain $clock [llength $members] \
       [[lindex $members 0] getName] [$tail getName]]
   }

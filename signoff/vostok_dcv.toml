@@ -8,12 +8,14 @@ patience = 4
 # The work folder can be moved with -D work=FOLDER, to judge a second build beside the first.
 [vars]
 work = "build/orfs"
+variant = "eco"
 
-# The routed database is the timing ECO's, which repairs the routed flow result in place.
+# The routed database is the timing ECO's, which repairs the routed flow result in place. The ECO reads
+# this command's extraction of the flow's own result (-D variant=base).
 [files]
 synth = "$work/results/ihp-sg13g2/vostok_dcv/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/vostok_dcv/eco/6_final.odb"
-gds = "$work/results/ihp-sg13g2/vostok_dcv/eco/6_final.gds"
+odb = "$work/results/ihp-sg13g2/vostok_dcv/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/vostok_dcv/$variant/6_final.gds"
 
 # Modes
 [[mode]]
