@@ -8,6 +8,7 @@ module link_top
   input  logic                      rst_assert_n,
   input  logic                      por_n,
   input  logic                      clk_en,
+  input  logic                      port_en,
 
   // Host link receive port
   input  logic [31:0]               lnk_rx_data,
@@ -113,9 +114,8 @@ module link_top
   link_tx_framer u_tx_framer (
     .clk           (clk),
     .por_n         (por_n),
-    .rst_n         (rst_n),
     .rst_assert_n  (rst_assert_n),
-    .clk_en        (clk_en),
+    .port_en       (port_en),
     .tx_rd_valid   (tx_rd_valid),
     .tx_rd_data    (tx_rd_data),
     .tx_rd_pop     (tx_rd_pop),

@@ -5,9 +5,8 @@ module link_tx_framer
 (
   input  logic                clk,
   input  logic                por_n,
-  input  logic                rst_n,
   input  logic                rst_assert_n,
-  input  logic                clk_en,
+  input  logic                port_en,
 
   // Transmit FIFO read side
   input  logic                tx_rd_valid,
@@ -55,16 +54,18 @@ module link_tx_framer
   logic [31:0] next_word;
 
   // Offer the output register
-  // The port comes straight from flops, masked on held edges and in link reset, because a path from the
-  // FIFO storage on the core clock cannot meet the output budget.
-  assign lnk_tx_valid = full_q & clk_en & rst_n;
+  // The port comes straight from flops, because a path from the FIFO storage on the core clock cannot meet the
+  // output budget. The link reset reaches it through its assertion synchronizer, so the handshake that full_q
+  // samples never changes between clock edges. The register survives a link reset, so a word taken in the two
+  // cycles before the mask falls is simply sent.
+  assign lnk_tx_valid = full_q & port_en & rst_assert_n;
   assign lnk_tx_data = word_q;
   assign accept = lnk_tx_valid & lnk_tx_ready;
 
   // Pop a copied head once it is taken
-  // Both full_q and the FIFO pop stage sample the handshake, and an asynchronous link reset can split them. A
-  // taken head is therefore popped again until the FIFO shows the pop, and a pop shown by the FIFO empties the
-  // register. Either way both sides agree before another word is offered.
+  // The FIFO cancels every pop while rst_assert_n is low, so a taken head is popped again until the FIFO shows
+  // the pop, and a pop shown by the FIFO empties the register. Either way both sides agree before another word
+  // is offered.
   assign popped = owed_q & !tx_rd_valid;
   assign tx_rd_pop = event_valid | (owed_q & tx_rd_valid & (accept | !full_q));
 

@@ -64,6 +64,7 @@ module vostok_dcv
   logic       clk_en_acq;
   logic       clk_en_gate;
   logic       clk_en_link;
+  logic       port_en_link;
   logic       acq_was_stopped;
 
   // Run control
@@ -231,12 +232,14 @@ module vostok_dcv
 
   // Gate the core clock
   clock_stop_ctrl u_stop_core (
-    .clk        (clk_core),
-    .rst_n      (rst_core_n_rep[0]),
-    .stop_req   (stop_req_core),
-    .clk_en     (clk_en_core),
-    .stop_ack   (stop_ack_core),
-    .was_stopped()
+    .clk          (clk_core),
+    .rst_n        (rst_core_n_rep[0]),
+    .request_rst_n(rst_core_n_rep[0]),
+    .stop_req     (stop_req_core),
+    .clk_en       (clk_en_core),
+    .port_en      (),
+    .stop_ack     (stop_ack_core),
+    .was_stopped  ()
   );
 
   clock_gate u_cg_core (
@@ -265,12 +268,14 @@ module vostok_dcv
 
   // Gate the acquisition clock
   clock_stop_ctrl u_stop_acq (
-    .clk        (clk_acq),
-    .rst_n      (rst_acq_sync_n),
-    .stop_req   (stop_req_acq),
-    .clk_en     (clk_en_acq),
-    .stop_ack   (stop_ack_acq),
-    .was_stopped(acq_was_stopped)
+    .clk          (clk_acq),
+    .rst_n        (rst_acq_sync_n),
+    .request_rst_n(rst_acq_sync_n),
+    .stop_req     (stop_req_acq),
+    .clk_en       (clk_en_acq),
+    .port_en      (),
+    .stop_ack     (stop_ack_acq),
+    .was_stopped  (acq_was_stopped)
   );
 
   clock_gate u_cg_acq (
@@ -292,12 +297,14 @@ module vostok_dcv
 
   // Gate the gate clock
   clock_stop_ctrl u_stop_gate (
-    .clk        (clk_gate),
-    .rst_n      (rst_gate_sync_n),
-    .stop_req   (stop_req_gate),
-    .clk_en     (clk_en_gate),
-    .stop_ack   (stop_ack_gate),
-    .was_stopped()
+    .clk          (clk_gate),
+    .rst_n        (rst_gate_sync_n),
+    .request_rst_n(rst_gate_sync_n),
+    .stop_req     (stop_req_gate),
+    .clk_en       (clk_en_gate),
+    .port_en      (),
+    .stop_ack     (stop_ack_gate),
+    .was_stopped  ()
   );
 
   clock_gate u_cg_gate (
@@ -325,13 +332,16 @@ module vostok_dcv
   );
 
   // Gate the link clock
+  // The request synchronizer takes only the power-on reset, so the link reset never changes the port mask's input.
   clock_stop_ctrl u_stop_link (
-    .clk        (clk_link),
-    .rst_n      (rst_link_sync_n),
-    .stop_req   (stop_req_link),
-    .clk_en     (clk_en_link),
-    .stop_ack   (stop_ack_link),
-    .was_stopped()
+    .clk          (clk_link),
+    .rst_n        (rst_link_sync_n),
+    .request_rst_n(por_link_n),
+    .stop_req     (stop_req_link),
+    .clk_en       (clk_en_link),
+    .port_en      (port_en_link),
+    .stop_ack     (stop_ack_link),
+    .was_stopped  ()
   );
 
   clock_gate u_cg_link (
@@ -435,6 +445,7 @@ module vostok_dcv
     .rst_assert_n  (link_assert_n),
     .por_n         (por_link_n),
     .clk_en        (clk_en_link),
+    .port_en       (port_en_link),
     .lnk_rx_data   (lnk_rx_data),
     .lnk_rx_valid  (lnk_rx_valid),
     .lnk_rx_ready  (lnk_rx_ready),
