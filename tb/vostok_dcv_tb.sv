@@ -470,10 +470,31 @@ module vostok_dcv_tb;
     endcase
   endfunction
 
+  // Sample the transmit port a setup time ahead of each edge
+  // A host flop needs its input settled before the edge, so a valid that moves inside that window is taken by
+  // the host and not by the block, or the other way round. The sweeps that look for this take words from here.
+  localparam real HOST_SETUP_NS = 1.0;
+  bit host_early = 1'b0;
+  logic tx_valid_early = 1'b0;
+  logic [31:0] tx_data_early = '0;
+  int reset_words = 0;
+
+  always @(negedge clk_link) begin
+    #(period_link / 2.0 - HOST_SETUP_NS);
+    tx_valid_early = lnk_tx_valid;
+    tx_data_early = lnk_tx_data;
+  end
+
   always @(posedge clk_link) begin
     link_cycles++;
-    if (checks_on && lnk_tx_valid && lnk_tx_ready)
+    if (host_early) begin
+      if (checks_on && tx_valid_early && lnk_tx_ready) begin
+        receive_word(tx_data_early);
+        reset_words += int'(!rst_link_n);
+      end
+    end else if (checks_on && lnk_tx_valid && lnk_tx_ready) begin
       receive_word(lnk_tx_data);
+    end
 
     case (ready_mode)
       READY_ALWAYS: lnk_tx_ready <= 1'b1;
@@ -509,6 +530,7 @@ module vostok_dcv_tb;
   bit link_tx_offered = 1'b0;
   bit tx_word_pending = 1'b0;
   logic [31:0] tx_word_offered = '0;
+  real link_reset_fell = 0.0;
 
   always @(posedge clk_link) begin
     link_rx_offered = lnk_rx_ready;
@@ -523,9 +545,20 @@ module vostok_dcv_tb;
     end
     if (!rst_por_n)
       tx_word_pending = 1'b0;
-    if (checks_on && (!rst_link_n || !rst_por_n) && (lnk_rx_ready || lnk_tx_valid))
-      fail($sformatf("link offers a transfer in reset: lnk_rx_ready %0b lnk_tx_valid %0b", lnk_rx_ready, lnk_tx_valid));
+    if (checks_on && !rst_por_n && (lnk_rx_ready || lnk_tx_valid))
+      fail($sformatf("link offers a transfer in power-on reset: lnk_rx_ready %0b lnk_tx_valid %0b", lnk_rx_ready,
+                     lnk_tx_valid));
+
+    // Skip the edge on which rst_link_n falls, because zero-delay order decides what this block sees there
+    if (checks_on && rst_por_n && !rst_link_n && $realtime > link_reset_fell + 0.001) begin
+      if (lnk_rx_ready)
+        fail("lnk_rx_ready high in link reset");
+      if (lnk_tx_valid && $realtime > link_reset_fell + 2.0 * period_link + 0.001)
+        fail($sformatf("lnk_tx_valid high %0.1f ns after rst_link_n fell, after the second edge",
+                       $realtime - link_reset_fell));
+    end
   end
+
 
   // The acknowledge after an edge tells whether the gated clock took it (C1)
   always @(negedge clk_link)
@@ -813,6 +846,8 @@ module vostok_dcv_tb;
   endfunction
 
   function automatic void set_reset(int which, logic value);
+    if (which == LINK && !value)
+      link_reset_fell = $realtime;
     reset_level[which] = value;
     ->inputs_changed;
   endfunction
@@ -1557,6 +1592,35 @@ module vostok_dcv_tb;
       end
     endtask
 
+    // Link resets in half-nanosecond steps over a link period around an edge that takes a word (R7)
+    // A host that takes the port 1 ns ahead of the edge must get every word once, in order.
+    static task link_reset_phases();
+      real phase_ns;
+      int words_before;
+      host_early = 1'b1;
+      reset_words = 0;
+      cycles(LINK, 2);
+      for (int step = 0; step < 40; step++) begin
+        phase_ns = -9.5 + step * 0.5;
+        words_before = reset_words;
+
+        // Find a cycle whose closing edge takes a word
+        forever begin
+          @(posedge clk_link);
+          #0.01;
+          if (lnk_tx_valid && lnk_tx_ready)
+            break;
+        end
+        #(period_link - 0.01 + phase_ns);
+        pulse_reset(LINK, reset_minimum(LINK));
+        note($sformatf("R7: rst_link_n fell %0.1f ns from an edge that takes a word, %0d word(s) taken in reset",
+                       phase_ns, reset_words - words_before));
+        cycles(LINK, 8);
+      end
+      host_early = 1'b0;
+      note($sformatf("R7: 40 link reset phases, %0d words taken while rst_link_n was low", reset_words));
+    endtask
+
     static task min_resets();
       int order[$];
       power_on();
@@ -1588,6 +1652,7 @@ module vostok_dcv_tb;
       start_run();
       wait_extractions(frame_size + 20);
       link_reset_sweep();
+      link_reset_phases();
       wait_frames(1);
       wait_mid_frame(16);
       stop_run("link reset sweep");
