@@ -94,15 +94,18 @@ Findings
      - serious
      - The flip-flops that carry each crossing's push, pop and write data
        take the domain reset on a clock edge, so a transfer happens whole or
-       not at all. C4 deepens this. The cancel still relies on the order in
+       not at all. C4 deepens this. ``lnk_tx_valid`` takes the link reset
+       through its assertion synchronizer in the same way. The cancel still
+       relies on the order in
        which the reset reaches the assertion synchronizer and the FIFO's
        write stage inputs, which is to be bounded by a timing constraint
        (Vostok-DCV specification, section Known limits).
      - ``min_resets``, in zero-delay simulation only, which cannot show the
-       setup-window case. The crossing reset structure check
-       (``check-crossing-resets``) finds one flip-flop against the rule, the
-       transmit framer's ``full_q`` (Vostok-DCV specification, section Known
-       limits)
+       setup-window case at the crossings. Its link resets in 0.5 ns steps
+       around an accepted transmit word, with a host that takes the port 1 ns
+       ahead of the edge, cover ``lnk_tx_valid`` (run r10). The crossing reset
+       structure check (``check-crossing-resets``) finds no flip-flop against
+       the rule
    * - R8
      - The power-on reset cleared the crossings but not the logic that feeds
        them. With ``rst_link_n`` released 200 ns earlier, ``lnk_rx_ready``

@@ -228,9 +228,10 @@ valid and ready are both high.
 ``lnk_rx_ready`` is high whenever the link domain is out of reset and its
 clock is not held, because the parser takes one word in every cycle.
 
-``lnk_tx_data`` and ``lnk_tx_valid`` come from an output register on the link
-clock. ``lnk_tx_valid`` is high while the register holds a word, except while
-the link domain is in reset and while its clock is held. The word stays on
+``lnk_tx_data`` and ``lnk_tx_valid`` come from flip-flops on the link clock,
+so both change only just after a rising edge of ``clk_link``. ``lnk_tx_valid``
+is high while the output register holds a word, except in a link or power-on
+reset (see below) and while the link clock is held. The word stays on
 ``lnk_tx_data`` until it is accepted, also while ``lnk_tx_valid`` is forced
 low. Spectrum headers and data words are copied from the head of the transmit
 FIFO, and a copied word leaves the FIFO only once it has been accepted.
@@ -275,11 +276,30 @@ the first passed edge. The masks are therefore low in every cycle whose closing
 edge is held, and in no other cycle on account of the stop. A host that keeps
 running on the free-running ``clk_link`` loses or repeats no word.
 
-``rst_link_n`` and ``rst_por_n`` pull both signals low as soon as they are
-asserted. They are asynchronous to ``clk_link``, so a reset asserted inside the
-setup window of an edge at which a word is accepted can leave the host and the
-block disagreeing about that word. Assert the link reset away from the rising
-edge of ``clk_link`` to avoid this.
+``rst_por_n`` pulls both signals low as soon as it is asserted, and
+``rst_link_n`` does the same to ``lnk_rx_ready``. ``lnk_tx_valid`` takes the
+link reset through the reset's assertion synchronizer instead, because the
+output register behind it is kept across a link reset. Counting from the first
+rising edge of ``clk_link`` after ``rst_link_n`` falls (edge 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``rst_link_n`` falls
+     - ``lnk_tx_valid`` low after
+   * - outside the setup window of edge 1
+     - edge 2
+   * - inside the setup window of edge 1
+     - edge 2 or edge 3
+
+A word can therefore still be accepted at edge 1 and edge 2, and at edge 3 in
+the second case. Such a word is taken exactly once: it leaves the output
+register as at any other edge and is not offered again after the reset. A word
+that is not accepted by then stays in the register and is offered again,
+unchanged, from the second edge after ``rst_link_n`` is released, which is one
+edge before ``lnk_rx_ready`` rises. If you do not want a word accepted after
+you assert ``rst_link_n``, hold ``lnk_tx_ready`` low from the same edge.
 
 Receive words
 -------------

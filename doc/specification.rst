@@ -532,8 +532,10 @@ Clocks
 The four functional clocks are asynchronous to each other. Each domain's logic
 runs on its gated clock ``gclk_<domain>``. Only the domain's reset
 synchronizers and its stop controller, with the synchronizer of the stop
-request, run on the free-running clock. The link port masks are the link stop
-controller's enable itself.
+request, run on the free-running clock. The link port masks come from the link
+stop controller. ``lnk_rx_ready`` is masked by its enable, and ``lnk_tx_valid``
+by a copy of the enable in a flip-flop without clear, which equals the enable
+outside a link reset and changes only on clock edges.
 
 Stop handshake
 --------------
@@ -583,7 +585,12 @@ A stopped domain keeps its state and resumes where it stopped. While
 the controller's enable, so the host cannot complete a handshake on a
 suppressed edge. The stop controller of a domain is reset by that domain's
 reset, which opens the gate and clears ``stop_ack``. A request that is still
-high after the reset ends takes effect four cycles later.
+high after the reset ends takes effect four cycles later. The link stop
+controller is the exception: its request synchronizer is cleared only by the
+power-on reset, so that a link reset never changes the input of the
+``lnk_tx_valid`` mask between edges. A link stop request that is still high
+when the link domain leaves reset clears the enable at the next edge, and the
+mask stays low throughout.
 
 Reset structure
 ---------------
@@ -670,8 +677,17 @@ What each reset alone does
 --------------------------
 
 No port accepts a transfer while the logic behind it is in reset.
-``lnk_rx_ready`` and ``lnk_tx_valid`` are low during a link or power-on reset,
-and ingest words are ignored during an acquisition reset.
+``lnk_rx_ready`` and ``lnk_tx_valid`` are low during a power-on reset, and
+``lnk_rx_ready`` during a link reset. Ingest words are ignored during an
+acquisition reset. Behind ``lnk_tx_valid`` are the transmit output register,
+the framer's packet state and the read side of the transmit FIFO, which only
+the power-on reset clears, so none of them is in reset during a link reset.
+``lnk_tx_valid`` therefore takes the link reset through its assertion
+synchronizer, like the crossing write stages, and falls two or three edges
+after the assertion (Vostok-DCV interface specification, section Handshake). A
+word accepted in those cycles leaves the register as at any other edge, so it
+is sent exactly once, and the handshake that the register samples never
+changes between edges.
 
 .. list-table::
    :header-rows: 1
@@ -695,9 +711,10 @@ and ingest words are ignored during an acquisition reset.
        payload words, uncounted, until the next header. A packet whose last
        word was accepted before the assertion still takes effect.
        Configuration, the run, status and the transmit stream are kept.
-       The word held in the transmit output register is offered again,
-       unchanged, and transmission goes on inside the packet that was being
-       sent. Core events wait in the transmit FIFO while the link
+       ``lnk_tx_valid`` falls two or three edges after the assertion, and a
+       word accepted before it falls is sent once. The word then held in the
+       transmit output register is offered again, unchanged, and transmission
+       goes on inside the packet that was being sent. Core events wait in the transmit FIFO while the link
        reset is asserted, so the status counters pause and no event is
        lost.
    * - ``rst_core_n``
@@ -1099,14 +1116,14 @@ These are weaknesses of the design as built, and you should plan around them.
        the constraints do not yet contain. At present only the general bound
        of one core period on the reset inputs applies.
    * - Link reset on a taken transmit word
-     - ``lnk_tx_valid`` falls as soon as ``rst_link_n`` is asserted, and the
-       transmit register ``full_q``, which only the power-on reset clears,
-       samples the handshake through it. A link reset asserted inside the
-       setup window of a ``clk_link`` edge on which the host takes a word can
-       therefore leave the word both sent and offered again, or taken by
-       neither side, and the host sees the same race at its own input. The
-       crossing reset check reports this flip-flop. Assert ``rst_link_n``
-       while ``lnk_tx_ready`` is low or with ``clk_link`` stopped.
+     - ``lnk_tx_valid`` stays high for two edges after ``rst_link_n`` is
+       asserted, three if the assertion falls inside a setup window, and a
+       word accepted at those edges is not offered again. A host that resets
+       its own receiver with ``rst_link_n`` loses that word unless it holds
+       ``lnk_tx_ready`` low from the assertion. ``rst_por_n`` still clears the
+       transmit register at once, so a power-on reset inside the setup window
+       of an accepting edge can leave the host with a word that the block has
+       dropped, as it drops every other word.
    * - ``DRAIN`` waits for every acknowledge
      - A domain leaves its run only on its own clock. After an acquisition
        stop ends a run with ``ACQ_STOP``, ``DRAIN`` waits for the acquisition
@@ -1190,7 +1207,10 @@ name.
        stepped by 9.4 ns, a little over one core cycle, through the 66 ns after
        an extraction's last word is sampled, which covers its pop. Link
        resets stepped in quarter cycles through the three cycles after an
-       accepted transmit word. Core, acquisition and gate resets while the
+       accepted transmit word, and in 0.5 ns steps over one link period
+       around an edge that accepts a word, with a host that takes the port
+       1 ns ahead of the edge and every spectrum word checked against the
+       model. Core, acquisition and gate resets while the
        domains join a run. Core resets while spectra are pushed into the
        transmit FIFO fall at three random points only, not in each cycle of
        a push.
