@@ -130,4 +130,5 @@ Records
 * ``r07_topmetal1_tracks.rst``: TopMetal1 tracks lost to the global router's reduction.
 * ``r08_first_full_pass.rst``: the first full pass, with the timing ECO.
 * ``r09_eco_buffers.rst``: an ECO that buffers violating nets on the routed database, not kept.
+* ``r10_link_valid_register.rst``: ``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -12,7 +12,9 @@ The block is **not signed off**. The first full pass (run r08) went from synthes
 
 - 19 pins over their slew limit and 14 SRAM outputs over 64 fF in the frame store, and 11 input ports without a buffer (`electrical`);
 - one shift-mode hold miss of 0.034 ns at the fast corner, on the unbuffered `scan_in[0]` (`slack`);
-- the size target (44,381 logic cells against 31,000) and one flip-flop against the crossing reset rule (the transmit framer's `full_q`), both the project's own checks.
+- the size target (44,381 logic cells against 31,000), the project's own check.
+
+Run r10 changed the RTL of the link transmit valid, so that the crossing reset check finds no flip-flop against its rule. The flow from the floorplan on has not been run on that RTL yet, so the layout of r08 is older than the RTL.
 
 A second ECO that buffers the violating nets on the routed database (run r09) mended most of the electrical misses but left three shorts, so it was not kept.
 
@@ -43,9 +45,9 @@ The figures below are from run r08 (commits b8305ec and 8e0755a, `signoff run si
 | Utilization over the L after scan replacement | 52% | 51.97% | r08 |
 | Scan | eight chains, one domain each | 7,698 flip-flops; every chain shifts in simulation | r08, `make scan-shift` |
 | Four-state after reset | no control output unknown | none unknown for 10 us | r08, `make four-state` |
-| Crossing reset structure (review case R7) | no violation | **1** (`u_link.u_tx_framer.full_q`) | r08, `make check-crossing-resets` |
+| Crossing reset structure (review case R7) | no violation | none, on the synthesized netlist | r10, `make check-crossing-resets` |
 | Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | r08 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 16 of 20 (80%) | r08 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 17 of 20 (85%) | r10 |
 | Frame time | at most 296,100 core cycles | 242,140 | bench `workload` |
 | Frame cost ratio | at most 1.05 | 0.896 | bench `workload` |
 | Stop and restart latency | at most 6 cycles | 4 and 4 | bench `stops` |
