@@ -8,7 +8,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
        WORK_HOME=$(WORK) NUM_CORES=$(THREADS)
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
 
-.PHONY: all model bench synth floorplan place-global place cts grt route finish clock-tree \
+.PHONY: pictures all model bench synth floorplan place-global place cts grt route finish clock-tree \
         check-floorplan early eco views ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
@@ -142,7 +142,7 @@ check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
 
-OWN_CHECKS = clock-tree-final scan-shift four-state check-crossing-resets check-current-density
+OWN_CHECKS = check-floorplan clock-tree-final scan-shift four-state check-crossing-resets check-current-density
 PLANTED_CHECKS = scan-shift-planted four-state-planted check-crossing-resets-planted \
                  check-current-density-planted
 
@@ -157,6 +157,16 @@ own-checks:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Pictures for the documents
+# The layout is the routed database after the ECO, and the frame store picture is the legalized
+# placement before the clock tree.
+pictures:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FINAL)/6_final.odb PICTURE_PNG=doc/images/layout.png \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_PNG=doc/images/frame_store.png \
+	  openroad -no_init -exit scripts/frame_store_picture.tcl
 
 # Whole sign-off from a clean checkout
 # The sign-off run comes first, because the current density check reads its supply analysis.
