@@ -319,89 +319,85 @@ Size
 ----
 
 ``LANES`` is the sizing parameter and is readable in status word 6. Cells are
-counted as logic cells, with buffers and ties left out, and ``LANES`` is set
-within its accepted range to come nearest the 31,000-cell target. The first
-synthesis (the flow's ORFS synthesis with ``ABC_AREA``, run "first
-synthesis") counted 65,339 logic cells at 32 lanes, more than twice the
-target. ``LANES`` is therefore 16, the lane count in the range 16 to 48 that
-comes nearest the target.
+counted as logic cells, with buffers and ties left out, by
+``scripts/count_cells.py`` on the synthesized netlist. The requirements'
+figure of about 31,000 cells was an estimate made before any synthesis. The
+first synthesis (the flow's ORFS synthesis with ``ABC_AREA``, run "first
+synthesis") counted 65,339 logic cells at 32 lanes, so ``LANES`` was set to 16,
+the lowest value in its accepted range of 16 to 48.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 14 40
-
-   * - Count
-     - ``LANES``
-     - Logic cells
-   * - Plan's estimate
-     - 32
-     - 31,000
-   * - First synthesis, measured
-     - 32
-     - 65,339
-   * - Design value, measured (run r03)
-     - 16
-     - 44,381
-
-The table below is the plan's estimate at 32 lanes, kept for its breakdown by
-unit. It comes from before the second review of the plan, which adds about 380
-flip-flops: the two write stages of both FIFOs (354) and the wider extraction
-beat (28).
+The planned size is therefore 44,381 logic cells at 16 lanes, as measured in
+run r03 and again on the frozen RTL. It is what the function needs at the
+lowest lane count, and nothing is padded or cut to meet the estimate. The
+table gives the count of each unit.
 
 .. list-table::
    :header-rows: 1
    :widths: 58 10 16 16
 
-   * - Unit, plan's estimate at 32 lanes
+   * - Unit (instances)
      - Domain
      - Flip-flops
-     - Cells
-   * - Correlator: 64 accumulators, 64 shadow words, broadcast registers,
-       lane gating
+     - Logic cells
+   * - Correlator, 16 lanes (``u_deconvolver.u_array``)
      - core
-     - 4,400
-     - 18,000
-   * - Pattern ring (252 bits, shifts both ways)
+     - 2,212
+     - 15,926
+   * - Residual and update (``u_residual``, ``u_update``)
      - core
-     - 260
-     - 800
-   * - Residual and update: subtractors, two 16 x 32 multipliers, clip
+     - 647
+     - 6,885
+   * - Pattern ring (``u_ring``)
      - core
-     - 400
-     - 4,500
-   * - Deconvolver control and address generation
+     - 252
+     - 2,013
+   * - Deconvolver control, spectrum queue and glue (``u_control``,
+       ``u_queue``, ``u_deconvolver``)
      - core
-     - 200
-     - 800
-   * - Frame store controller: four read-add-write paths, arbitration,
-       frame accounting
+     - 267
+     - 1,343
+   * - Frame store controller (``u_frame_store``)
      - core
-     - 450
-     - 2,000
-   * - Transmit FIFO storage (16 x 35)
+     - 611
+     - 4,302
+   * - Core control (``u_core_ctrl``)
      - core
-     - 560
-     - 700
-   * - Ingest packer and extraction FIFO (4 x 140)
+     - 569
+     - 1,868
+   * - SRAM read registers, eight macros (``u_*_ram_*``)
+     - core
+     - 512
+     - 512
+   * - Transmit FIFO, 16 x 35 (``u_tx_fifo``)
+     - core, link
+     - 671
+     - 2,782
+   * - Extraction FIFO, 4 x 140 (``u_ext_fifo``)
+     - acq, core
+     - 865
+     - 2,899
+   * - Ingest packer (``u_ingest_packer``)
      - acq
-     - 650
-     - 1,100
+     - 113
+     - 451
    * - Configuration, status, run control, receive parser, transmit framer
+       (``u_link``)
      - link
-     - 900
-     - 2,000
-   * - Gate sequencer
+     - 904
+     - 4,161
+   * - Gate sequencer (``u_gate_sequencer``)
      - gate
-     - 300
-     - 800
-   * - Clock control and reset synchronizers
+     - 71
+     - 1,100
+   * - Reset synchronizers, stop controllers, run and status
+       synchronizers, clock gates and top-level logic
      - all
-     - 80
-     - 300
+     - 76
+     - 139
    * - Total
      -
-     - 8,200
-     - 31,000
+     - 7,770
+     - 44,381
 
 
 Run control and configuration
