@@ -21,6 +21,20 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/shared.sdc
 
+# Reset order at the crossing write stages
+# A beat torn in a FIFO's first write stage is cancelled only if the raw domain reset reaches the
+# assertion synchronizer no later than the domain's asynchronous clears reach that stage. The raw reset
+# is bounded here against the synchronizer's clock, and the clear path must arrive at least as late
+# against the stage's clock. The timer leaves clear-to-Q arcs out, so scripts/report_reset_order.tcl
+# times that lower bound. The power-on reset needs no bound, because it clears the storage directly.
+set reset_order 0.15
+
+# Acquisition reset ahead of its clears at the extraction FIFO's write stage
+set_max_delay $reset_order -from [get_ports rst_acq_n] -to [get_pins {u_rst_acq/assert_meta_n*/D}]
+
+# Core reset ahead of its clears at the transmit FIFO's write stage
+set_max_delay $reset_order -from [get_ports rst_core_n] -to [get_pins {u_rst_core/assert_meta_n*/D}]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 

@@ -19,6 +19,11 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/shared.sdc
 
+# Reset order
+# The bound on the raw resets at the assertion synchronizers stays in functional mode. In shift,
+# test_mode holds the synchronized resets and the write-stage cancels inactive, and scan_en deselects
+# the data pins that the bound protects.
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
