@@ -96,13 +96,16 @@ Findings
        take the domain reset on a clock edge, so a transfer happens whole or
        not at all. C4 deepens this. The cancel still relies on the order in
        which the reset reaches the assertion synchronizer and the FIFO's
-       write stage inputs, which is to be bounded by a timing constraint
-       (Vostok-DCV specification, section Known limits).
+       write stage inputs, which is bounded by a timing constraint of 0.15 ns
+       (Vostok-DCV specification, sections Reset structure and Known limits).
      - ``min_resets``, in zero-delay simulation only, which cannot show the
        setup-window case. The crossing reset structure check
        (``check-crossing-resets``) finds one flip-flop against the rule, the
        transmit framer's ``full_q`` (Vostok-DCV specification, section Known
-       limits)
+       limits). The reset order bound in the functional constraints, upper
+       side timed by sign-off and lower side by
+       ``scripts/report_reset_order.tcl``, measured in run r11 (reset order
+       bound)
    * - R8
      - The power-on reset cleared the crossings but not the logic that feeds
        them. With ``rst_link_n`` released 200 ns earlier, ``lnk_rx_ready``
@@ -187,7 +190,9 @@ Findings
        a synchronizer of the reset's assertion cancels any beat that has not
        reached the storage. The pop is registered in one stage, so a pop
        sampled in the cycle of the assertion completes.
-     - ``min_resets``
+     - ``min_resets``, and for the order of arrival that the cancel relies on,
+       the reset order bound in the functional constraints and run r11
+       (reset order bound), as for R7
    * - C5
      - The four-bit drop count wrapped in a short core stop. A 20 us stop at
        16 extractions per bin dropped 28 extractions, the count wrapped to 12,

@@ -617,10 +617,26 @@ storage is written from the second stage. A separate two-flop synchronizer of
 the reset's assertion, with no asynchronous clear, goes low two edges after
 the reset is asserted. While it is low the stages are cleared and nothing is
 written. A beat that the reset tears in the first stage is therefore cancelled
-before it reaches the storage. This relies on a physical ordering that is
-given in Known limits. On the read side, the pop is registered in one stage
-and the read pointer advances from it. A pop sampled in the cycle of the
+before it reaches the storage. On the read side, the pop is registered in one
+stage and the read pointer advances from it. A pop sampled in the cycle of the
 assertion completes. A transfer therefore happens whole or not at all.
+
+The cancel relies on an order of arrival. The raw domain reset must reach the
+first flip-flop of the assertion synchronizer no later than the domain's
+asynchronous clears, through the clear-to-Q arcs of the flip-flops that feed
+the first write stage, reach that stage's data pins. Otherwise the stage can
+tear a beat on an edge that the synchronizer misses. Each arrival counts
+against the clock edge at its own flip-flop, because the synchronizer runs on
+the free-running tree and the stage on the gated one. The functional
+constraints bound the raw ``rst_acq_n`` and ``rst_core_n`` to 0.15 ns after
+the synchronizer's clock, with its setup and uncertainty, and the clear path
+must arrive at least 0.15 ns after the write stage's clock, with its hold.
+One value serves both corners. It is set low because the flow and sign-off
+time only the first of the two, while the clear path, through clear-to-Q
+arcs that the timer leaves out, is timed by ``scripts/report_reset_order.tcl``
+(see Known limits). The power-on reset needs no bound, because it clears the
+FIFO storage and pointers directly. In shift mode ``test_mode`` holds the
+cancels inactive, so the bound applies in functional mode only.
 
 Minimum reset lengths
 ---------------------
@@ -1036,6 +1052,9 @@ Timing budgets
      - skew at most 0.6 ns and insertion delay at most 2.7 ns in each domain
    * - Resets
      - recovery and removal met on every reset at both corners
+   * - Reset order at the crossing write stages
+     - 0.15 ns, the raw reset at most this after the assertion synchronizer's
+       clock and the clears at least this after the write stage's clock
 
 The ingest and host link budgets are measured from the mean clock arrival at
 the block's registers, so the block's insertion delay is not charged to them.
@@ -1089,11 +1108,16 @@ These are weaknesses of the design as built, and you should plan around them.
      - The cancel of a torn beat (Vostok-DCV design review, case R7) relies
        on the raw reset reaching the assertion synchronizer no later than the
        domain's asynchronous clears reach the inputs of the FIFO's first
-       write stage. If a clear arrives first, a torn beat can be captured one
-       edge too early to be cancelled. This is a physical ordering that no
-       simulation shows. It is to be bounded by a timing constraint, which
-       the constraints do not yet contain. At present only the general bound
-       of one core period on the reset inputs applies.
+       write stage. The bound of 0.15 ns is given in section Reset structure.
+       Only its upper side, the raw reset at the synchronizer, is in the
+       constraints, so the flow repairs it and sign-off times it. Its lower
+       side runs through clear-to-Q arcs, which the timer and sign-off leave
+       out, so only ``scripts/report_reset_order.tcl`` shows it. Run that
+       script at both corners on every routed database, and check that the
+       lower side still holds after the flow has repaired the upper side.
+       On run r08's database the upper side misses by 0.29 ns on
+       ``rst_acq_n`` at the slow corner, and the order itself holds with 0.03
+       ns to spare at the fast corner.
    * - Link reset on a taken transmit word
      - ``lnk_tx_valid`` falls as soon as ``rst_link_n`` is asserted, and the
        transmit register ``full_q``, which only the power-on reset clears,
