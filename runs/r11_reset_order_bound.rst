@@ -122,6 +122,22 @@ sees the upper bound from the clock tree on and has to take about 0.3 ns off tha
 those three cells up or placing the synchronizer beside them. The clear path must not get faster in
 the process. Only this script shows the clear path, so run it again on every routed database.
 
+Early check
+-----------
+
+``make check-floorplan early WORK=build/orfs THREADS=4`` rebuilt the design through detailed
+placement with the new SDC. The floorplan check passed, and ``signoff run --early`` read:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 56 s
+   PASS  sdc          25 of 25 items passed, 56 s
+   PASS  constrained  19 of 19 items passed, 56 s
+   figures: timed_endpoints=35650 exceptions=34 excepted_endpoints=4200 max_delays_ns=8.66
+
+The two bounds are the new exceptions (32 before). ``max_delays_ns`` moves from 8.51 to 8.66 and
+``exceptions`` from 32 to 34, so the figures in ``signoff.csv`` are due to be renewed.
+
 Not checked
 -----------
 
