@@ -319,89 +319,85 @@ Size
 ----
 
 ``LANES`` is the sizing parameter and is readable in status word 6. Cells are
-counted as logic cells, with buffers and ties left out, and ``LANES`` is set
-within its accepted range to come nearest the 31,000-cell target. The first
-synthesis (the flow's ORFS synthesis with ``ABC_AREA``, run "first
-synthesis") counted 65,339 logic cells at 32 lanes, more than twice the
-target. ``LANES`` is therefore 16, the lane count in the range 16 to 48 that
-comes nearest the target.
+counted as logic cells, with buffers and ties left out, by
+``scripts/count_cells.py`` on the synthesized netlist. The requirements'
+figure of about 31,000 cells was an estimate made before any synthesis. The
+first synthesis (the flow's ORFS synthesis with ``ABC_AREA``, run "first
+synthesis") counted 65,339 logic cells at 32 lanes, so ``LANES`` was set to 16,
+the lowest value in its accepted range of 16 to 48.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 14 40
-
-   * - Count
-     - ``LANES``
-     - Logic cells
-   * - Plan's estimate
-     - 32
-     - 31,000
-   * - First synthesis, measured
-     - 32
-     - 65,339
-   * - Design value, measured (run r03)
-     - 16
-     - 44,381
-
-The table below is the plan's estimate at 32 lanes, kept for its breakdown by
-unit. It comes from before the second review of the plan, which adds about 380
-flip-flops: the two write stages of both FIFOs (354) and the wider extraction
-beat (28).
+The planned size is therefore 44,381 logic cells at 16 lanes, as measured in
+run r03 and again on the frozen RTL. It is what the function needs at the
+lowest lane count, and nothing is padded or cut to meet the estimate. The
+table gives the count of each unit.
 
 .. list-table::
    :header-rows: 1
    :widths: 58 10 16 16
 
-   * - Unit, plan's estimate at 32 lanes
+   * - Unit (instances)
      - Domain
      - Flip-flops
-     - Cells
-   * - Correlator: 64 accumulators, 64 shadow words, broadcast registers,
-       lane gating
+     - Logic cells
+   * - Correlator, 16 lanes (``u_deconvolver.u_array``)
      - core
-     - 4,400
-     - 18,000
-   * - Pattern ring (252 bits, shifts both ways)
+     - 2,212
+     - 15,926
+   * - Residual and update (``u_residual``, ``u_update``)
      - core
-     - 260
-     - 800
-   * - Residual and update: subtractors, two 16 x 32 multipliers, clip
+     - 647
+     - 6,885
+   * - Pattern ring (``u_ring``)
      - core
-     - 400
-     - 4,500
-   * - Deconvolver control and address generation
+     - 252
+     - 2,013
+   * - Deconvolver control, spectrum queue and glue (``u_control``,
+       ``u_queue``, ``u_deconvolver``)
      - core
-     - 200
-     - 800
-   * - Frame store controller: four read-add-write paths, arbitration,
-       frame accounting
+     - 267
+     - 1,343
+   * - Frame store controller (``u_frame_store``)
      - core
-     - 450
-     - 2,000
-   * - Transmit FIFO storage (16 x 35)
+     - 611
+     - 4,302
+   * - Core control (``u_core_ctrl``)
      - core
-     - 560
-     - 700
-   * - Ingest packer and extraction FIFO (4 x 140)
+     - 569
+     - 1,868
+   * - SRAM read registers, eight macros (``u_*_ram_*``)
+     - core
+     - 512
+     - 512
+   * - Transmit FIFO, 16 x 35 (``u_tx_fifo``)
+     - core, link
+     - 671
+     - 2,782
+   * - Extraction FIFO, 4 x 140 (``u_ext_fifo``)
+     - acq, core
+     - 865
+     - 2,899
+   * - Ingest packer (``u_ingest_packer``)
      - acq
-     - 650
-     - 1,100
+     - 113
+     - 451
    * - Configuration, status, run control, receive parser, transmit framer
+       (``u_link``)
      - link
-     - 900
-     - 2,000
-   * - Gate sequencer
+     - 904
+     - 4,161
+   * - Gate sequencer (``u_gate_sequencer``)
      - gate
-     - 300
-     - 800
-   * - Clock control and reset synchronizers
+     - 71
+     - 1,100
+   * - Reset synchronizers, stop controllers, run and status
+       synchronizers, clock gates and top-level logic
      - all
-     - 80
-     - 300
+     - 76
+     - 139
    * - Total
      -
-     - 8,200
-     - 31,000
+     - 7,770
+     - 44,381
 
 
 Run control and configuration
@@ -628,10 +624,26 @@ storage is written from the second stage. A separate two-flop synchronizer of
 the reset's assertion, with no asynchronous clear, goes low two edges after
 the reset is asserted. While it is low the stages are cleared and nothing is
 written. A beat that the reset tears in the first stage is therefore cancelled
-before it reaches the storage. This relies on a physical ordering that is
-given in Known limits. On the read side, the pop is registered in one stage
-and the read pointer advances from it. A pop sampled in the cycle of the
+before it reaches the storage. On the read side, the pop is registered in one
+stage and the read pointer advances from it. A pop sampled in the cycle of the
 assertion completes. A transfer therefore happens whole or not at all.
+
+The cancel relies on an order of arrival. The raw domain reset must reach the
+first flip-flop of the assertion synchronizer no later than the domain's
+asynchronous clears, through the clear-to-Q arcs of the flip-flops that feed
+the first write stage, reach that stage's data pins. Otherwise the stage can
+tear a beat on an edge that the synchronizer misses. Each arrival counts
+against the clock edge at its own flip-flop, because the synchronizer runs on
+the free-running tree and the stage on the gated one. The functional
+constraints bound the raw ``rst_acq_n`` and ``rst_core_n`` to 0.15 ns after
+the synchronizer's clock, with its setup and uncertainty, and the clear path
+must arrive at least 0.15 ns after the write stage's clock, with its hold.
+One value serves both corners. It is set low because the flow and sign-off
+time only the first of the two, while the clear path, through clear-to-Q
+arcs that the timer leaves out, is timed by ``scripts/report_reset_order.tcl``
+(see Known limits). The power-on reset needs no bound, because it clears the
+FIFO storage and pointers directly. In shift mode ``test_mode`` holds the
+cancels inactive, so the bound applies in functional mode only.
 
 Minimum reset lengths
 ---------------------
@@ -1057,6 +1069,9 @@ Timing budgets
      - skew at most 0.6 ns and insertion delay at most 2.7 ns in each domain
    * - Resets
      - recovery and removal met on every reset at both corners
+   * - Reset order at the crossing write stages
+     - 0.15 ns, the raw reset at most this after the assertion synchronizer's
+       clock and the clears at least this after the write stage's clock
 
 The ingest and host link budgets are measured from the mean clock arrival at
 the block's registers, so the block's insertion delay is not charged to them.
@@ -1110,11 +1125,16 @@ These are weaknesses of the design as built, and you should plan around them.
      - The cancel of a torn beat (Vostok-DCV design review, case R7) relies
        on the raw reset reaching the assertion synchronizer no later than the
        domain's asynchronous clears reach the inputs of the FIFO's first
-       write stage. If a clear arrives first, a torn beat can be captured one
-       edge too early to be cancelled. This is a physical ordering that no
-       simulation shows. It is to be bounded by a timing constraint, which
-       the constraints do not yet contain. At present only the general bound
-       of one core period on the reset inputs applies.
+       write stage. The bound of 0.15 ns is given in section Reset structure.
+       Only its upper side, the raw reset at the synchronizer, is in the
+       constraints, so the flow repairs it and sign-off times it. Its lower
+       side runs through clear-to-Q arcs, which the timer and sign-off leave
+       out, so only ``scripts/report_reset_order.tcl`` shows it. Run that
+       script at both corners on every routed database, and check that the
+       lower side still holds after the flow has repaired the upper side.
+       On run r08's database the upper side misses by 0.29 ns on
+       ``rst_acq_n`` at the slow corner, and the order itself holds with 0.03
+       ns to spare at the fast corner.
    * - Link reset on a taken transmit word
      - ``lnk_tx_valid`` stays high for two edges after ``rst_link_n`` is
        asserted, three if the assertion falls inside a setup window, and a

@@ -131,4 +131,5 @@ Records
 * ``r08_first_full_pass.rst``: the first full pass, with the timing ECO.
 * ``r09_eco_buffers.rst``: an ECO that buffers violating nets on the routed database, not kept.
 * ``r10_link_valid_register.rst``: ``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding.
+* ``r11_reset_order_bound.rst``: the reset order bound at the crossing write stages, on r08's database.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
