@@ -98,8 +98,8 @@ Findings
        which the reset reaches the assertion synchronizer and the FIFO's
        write stage inputs, which is to be bounded by a timing constraint
        (Vostok-DCV specification, section Known limits).
-     - ``min_resets``, in zero-delay simulation only, which cannot show the
-       setup-window case. The crossing reset structure check
+     - ``min_resets``, and ``stops`` for the transmit pushes, in zero-delay
+       simulation only, which cannot show the setup-window case. The crossing reset structure check
        (``check-crossing-resets``) finds one flip-flop against the rule, the
        transmit framer's ``full_q`` (Vostok-DCV specification, section Known
        limits)

@@ -711,6 +711,8 @@ module vostok_dcv_tb;
   int worst_restart = 0;
   string worst_stop_domain = "";
   string worst_restart_domain = "";
+  int domain_stop[4] = '{default: 0};
+  int domain_restart[4] = '{default: 0};
 
   function automatic string domain_name(int domain);
     case (domain)
@@ -999,6 +1001,10 @@ module vostok_dcv_tb;
         worst_restart = count;
         worst_restart_domain = domain_name(domain);
       end
+      if (value && count > domain_stop[domain])
+        domain_stop[domain] = count;
+      if (!value && count > domain_restart[domain])
+        domain_restart[domain] = count;
       note($sformatf("%s clock %s after %0d cycles", domain_name(domain), choose(value, "held", "running again"),
                      count));
     endtask
@@ -1282,6 +1288,45 @@ module vostok_dcv_tb;
     // -------------------------------------------------------------------------
     // stops
 
+    // What the stop regression checked
+    static longint tally_extractions = 0;
+    static longint tally_checked_extractions = 0;
+    static int tally_frames = 0;
+    static longint tally_dropped = 0;
+    static longint tally_discarded = 0;
+
+    // Add up one run after its end has been read from status
+    static function void tally_run();
+      tally_extractions += ext_data.size();
+      tally_frames += frames_done.size();
+      tally_checked_extractions += frames_done.size() * frame_size;
+      tally_dropped += counter_delta(4);
+      tally_discarded += counter_delta(2);
+    endfunction
+
+    // Hold one reset for its minimum length from the first edge of the slowest clock that must see it
+    static task hold_minimum(int which);
+      rising_edge(which == GATE || which == POR ? GATE : LINK);
+      set_reset(which, 1'b0);
+      #(reset_minimum(which));
+      set_reset(which, 1'b1);
+    endtask
+
+    // Power-up with all five resets at their minimum lengths, from whatever state the simulator starts in
+    static task power_on_minimum();
+      power_on_bookkeeping();
+      fork
+        hold_minimum(CORE);
+        hold_minimum(ACQ);
+        hold_minimum(GATE);
+        hold_minimum(LINK);
+        hold_minimum(POR);
+      join
+      cycles(GATE, 6);
+      checks_on = 1'b1;
+      note("power-up with every reset at its minimum length");
+    endtask
+
     static task stop_event(int kind);
       case (kind)
         0: stop_clock(GATE, 500.0 + $urandom_range(2500));
@@ -1303,6 +1348,7 @@ module vostok_dcv_tb;
       wait_idle($sformatf("%s during a run", reset_name(which)));
       check_status($sformatf("after %s", reset_name(which)), STATE_IDLE, reset_cause(which), 0, which == CORE ? -1 : 1,
                    0, 0, 0);
+      tally_run();
     endtask
 
     static task stops();
@@ -1311,7 +1357,14 @@ module vostok_dcv_tb;
       real start_time;
       longint start_cycles;
       longint span;
-      power_on();
+      int event_frame[4];
+      bit event_in_packet[4];
+      int worst_stop_cycles = 0;
+      int worst_restart_cycles = 0;
+      string worst_stop_name = "";
+      string worst_restart_name = "";
+      power_on_minimum();
+      check_status("first status after the power-up", STATE_IDLE, CAUSE_POR, 0, 0, 0, 0, 0);
       configure(quick_config(1));
       start_cycles = core_cycles;
 
@@ -1336,7 +1389,10 @@ module vostok_dcv_tb;
         if ($realtime < at)
           #(at - $realtime);
         note($sformatf("stop regression event %0d: %s", index, event_names[order[index]]));
+        event_frame[order[index]] = ext_data.size() / frame_size;
+        event_in_packet[order[index]] = parse_state == PARSE_SPECTRUM;
         stop_event(order[index]);
+        event_in_packet[order[index]] |= parse_state == PARSE_SPECTRUM;
       end
       status_traffic = 1'b0;
       wait_mid_frame(16);
@@ -1344,6 +1400,7 @@ module vostok_dcv_tb;
       stop_clock(ACQ, 1000.0 + $urandom_range(2000));
       wait_idle("acquisition stop");
       check_run_end("run ended by an acquisition stop", CAUSE_ACQ_STOP, -1);
+      tally_run();
       if (frames_done.size() == 0)
         fail("no frame was deconvolved in the run with stops");
 
@@ -1351,10 +1408,134 @@ module vostok_dcv_tb;
       note($sformatf("stop regression workload took %0d core cycles", span));
       if (span >= 50000)
         fail($sformatf("stop regression workload took %0d core cycles, not under 50,000", span));
-      note($sformatf("worst stop latency %0d cycles (%s), worst restart latency %0d cycles (%s)", worst_stop,
-                     worst_stop_domain, worst_restart, worst_restart_domain));
-      $display("FIGURE stop_latency_cycles %0d", worst_stop);
-      $display("FIGURE restart_latency_cycles %0d", worst_restart);
+
+      // Beats and words checked
+      note($sformatf("crossing acq to core: %0d extraction beats, %0d of them in %0d frames checked bin by bin, %0d dropped and counted, %0d frames discarded",
+                     tally_extractions, tally_checked_extractions, tally_frames, tally_dropped, tally_discarded));
+      note($sformatf("crossing core to link: %0d spectrum beats (headers and data words) checked word by word, %0d frame events read back in status",
+                     tally_frames * PAIRS * (SPECTRUM_WORDS + 1), tally_frames + tally_discarded));
+      note($sformatf("host port: %0d words taken from lnk_tx_data and checked, %0d of them in %0d status packets, %0d words given on lnk_rx_data",
+                     tx_words, status_packets * (STATUS_WORDS + 2), status_packets, rx_accepted));
+
+      // Where each event fell: a frame whose spectra were checked shows the extraction crossing, and a spectrum
+      // packet in flight the transmit crossing
+      for (int kind = 0; kind < 4; kind++)
+        note($sformatf("event %s: frame %0d (%s)%s", event_names[kind], event_frame[kind],
+                       choose(event_frame[kind] inside {frames_done}, "checked", "discarded"),
+                       choose(event_in_packet[kind], ", during a spectrum packet", "")));
+
+      // Latencies by domain
+      for (int domain = 0; domain < 4; domain++) begin
+        note($sformatf("latency %s: stop %0d cycles, restart %0d cycles", domain_name(domain), domain_stop[domain],
+                       domain_restart[domain]));
+        if (domain_stop[domain] == 0 || domain_restart[domain] == 0)
+          fail($sformatf("the %s clock was not stopped and restarted", domain_name(domain)));
+        if (domain_stop[domain] > worst_stop_cycles) begin
+          worst_stop_cycles = domain_stop[domain];
+          worst_stop_name = domain_name(domain);
+        end
+        if (domain_restart[domain] > worst_restart_cycles) begin
+          worst_restart_cycles = domain_restart[domain];
+          worst_restart_name = domain_name(domain);
+        end
+      end
+      note($sformatf("worst stop latency %0d cycles (%s), worst restart latency %0d cycles (%s)", worst_stop_cycles,
+                     worst_stop_name, worst_restart_cycles, worst_restart_name));
+      $display("FIGURE stop_latency_cycles %0d", worst_stop_cycles);
+      $display("FIGURE restart_latency_cycles %0d", worst_restart_cycles);
+
+      transfer_resets();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Resets through crossing transfers, in the stops run
+
+    // Wait for the host to take the first data word of a spectrum packet
+    static task wait_spectrum_data(string label);
+      longint limit = link_cycles + 50 * 400;
+      while (!(parse_state == PARSE_SPECTRUM && parse_index > 0) && link_cycles < limit)
+        @(posedge clk_link);
+      if (!(parse_state == PARSE_SPECTRUM && parse_index > 0))
+        fail($sformatf("%s: no spectrum data word within 400 us", label));
+    endtask
+
+    // Core resets, alone or with a link reset, stepped by 9.4 ns through spectrum words being pushed and popped
+    // The link sends a word every third cycle, so the core pushes one about every 7 cycles, and 16 steps cover
+    // every core cycle of that spacing twice.
+    static task resets_through_transmit(bit with_link, int steps);
+      string label = choose(with_link, "core and link resets through transmit transfers",
+                            "core resets through transmit pushes");
+      for (int step = 0; step < steps; step++) begin
+        start_run();
+        wait_extractions(frame_size);
+        wait_spectrum_data(label);
+        #(0.37 + step * 9.4);
+        if (with_link)
+          fork
+            pulse_reset(CORE, reset_minimum(CORE));
+            pulse_reset(LINK, reset_minimum(LINK));
+          join
+        else
+          pulse_reset(CORE, reset_minimum(CORE));
+        wait_idle(label);
+        check_status(label, STATE_IDLE, CAUSE_CORE_RESET, -1, -1, -1, 0, 0);
+      end
+    endtask
+
+    // Acquisition and core resets together, stepped by 7 ns through the push and the pop of an extraction
+    static task resets_through_extraction(int steps);
+      int cause;
+      for (int step = 0; step < steps; step++) begin
+        real offset = -period_acq + 0.4 + step * 7.0;
+        start_run();
+        wait_extractions(20 + $urandom_range(20));
+        forever begin
+          @(last_word_driven);
+          if (last_word_position >= 0)
+            break;
+        end
+        if (period_acq + offset > 0.0)
+          #(period_acq + offset);
+        fork
+          pulse_reset(ACQ, reset_minimum(ACQ));
+          pulse_reset(CORE, reset_minimum(CORE));
+        join
+        wait_idle("acquisition and core resets through an extraction");
+        check_status("acquisition and core resets through an extraction", STATE_IDLE, -1, 0, -1, 0, 0, 0);
+        cause = int'(last_status[0][7:4]);
+        if (cause != CAUSE_CORE_RESET && cause != CAUSE_ACQ_RESET)
+          fail($sformatf("acquisition and core resets through an extraction: end cause %s", cause_name(cause)));
+      end
+    endtask
+
+    // Core, acquisition and gate resets in every link cycle of the run start, as the run levels cross
+    static task resets_through_run_start(int cycles_covered);
+      for (int which = CORE; which <= GATE; which++)
+        for (int step = 0; step < cycles_covered; step++) begin
+          longint accepted;
+          string label = $sformatf("%s in link cycle %0d of the run start", reset_name(which), step);
+          open_run_context();
+          gate_end_allowed = 1'b1;
+          abort_allowed = 1'b1;
+          accepted = rx_accepted;
+          send(header(OP_RUN, 1));
+          while (rx_accepted == accepted)
+            @(posedge clk_link);
+          cycles(LINK, step);
+          #(0.37 + period_link * (step % 4) / 4.0);
+          pulse_reset(which, reset_minimum(which));
+          wait_idle(label);
+          check_status(label, STATE_IDLE, reset_cause(which), 0, -1, 0, 0, 0);
+        end
+    endtask
+
+    static task transfer_resets();
+      resets_through_transmit(1'b0, 16);
+      resets_through_transmit(1'b1, 8);
+      resets_through_extraction(12);
+      resets_through_run_start(24);
+      note("resets through crossing transfers: 16 core, 8 core with link, 12 acquisition with core, 72 in the run start");
+      frame_run("run after the resets through crossing transfers");
     endtask
 
     // -------------------------------------------------------------------------
