@@ -12,7 +12,7 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS)
         check-floorplan early eco views ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
-        check-current-density-planted own-checks
+        check-current-density-planted own-checks stops-regression stops-regression-planted
 
 all: place
 
@@ -23,6 +23,17 @@ model:
 # Testbench on the RTL, its coverage, and the mutants that it must catch
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Stop regression, outside CI
+# The bench's stops run over SEEDS seeds, each from a random start state, built with Verilator as the
+# sign-off command builds the bench.
+SEEDS ?= 50
+stops-regression:
+	python3 scripts/stops_regression.py --seeds $(SEEDS) --jobs $(THREADS) --build build/stops_regression
+
+stops-regression-planted:
+	python3 scripts/stops_regression.py --seeds 4 --jobs $(THREADS) --build build/stops_regression_planted \
+	  --case tests/cases/stops_full_flag.sed --case-file rtl/cdc_fifo.sv; test $$? -eq 1
 
 # Flow stages
 synth:
