@@ -130,4 +130,5 @@ Records
 * ``r07_topmetal1_tracks.rst``: TopMetal1 tracks lost to the global router's reduction.
 * ``r08_first_full_pass.rst``: the first full pass, with the timing ECO.
 * ``r09_eco_buffers.rst``: an ECO that buffers violating nets on the routed database, not kept.
+* ``r12_stop_regression.rst``: the stop regression over 50 seeds, with the beats checked and the latencies.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
