@@ -1,0 +1,492 @@
+============================
+Vostok-DCV integration notes
+============================
+
+Vostok-DCV is a flat hard block in IHP SG13G2, top module ``vostok_dcv``,
+with an L-shaped outline whose notch at the lower left holds the
+time-of-flight converter. It has four functional clock domains (core,
+acquisition, gate and link), each with its own reset and its own stop
+handshake, and it reaches the chip through the ingest port from the
+converter, the host link and the two gate outputs. These notes give what you
+need to place, power, clock, reset, test and time the block on the chip. The
+function, the ports and the packets are in the Vostok-DCV specification and
+the Vostok-DCV interface specification.
+
+The block is not signed off. Read section Known limits before you commit to
+the figures below.
+
+
+Outline and pins
+================
+
+The bounding box is 2,406.72 x 1,852.20 um. The notch is 962.88 um wide and
+835.38 um high, measured from the lower left corner. The core of the L sits
+inside a 10 um margin (10.08, 11.34 to 2,396.64, 1,840.86 um, the notch cut
+out). The block contains no row, wire or supply shape in the notch, so the
+converter and the chip's own wiring can use every layer there. The LEF view
+blocks each used layer only over the two rectangles of the L and gives the
+outline as an ``OVERLAP`` polygon, so your placer sees the notch as free.
+
+The block routes on Metal1 to TopMetal1. TopMetal2 is left to the chip, over
+the whole block.
+
+Every signal pin is a 0.2 x 1.0 um shape at the edge, on Metal2 on horizontal
+edges (on the 0.48 um track grid) and on Metal3 on vertical edges (on the
+0.42 um grid). Positions below are pin centres, from ``flow/pins.tcl``. The
+LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 34 40
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Pins, in order
+   * - top, y = 1,851.70
+     - Metal2
+     - x = 992.16 to 1,332.96, 4.8 um pitch
+     - ``lnk_rx_data[31:0]``, ``lnk_rx_valid``, ``lnk_rx_ready``,
+       ``rst_link_n``, ``stop_req_link``, ``clk_link``, ``stop_ack_link``,
+       ``lnk_tx_valid``, ``lnk_tx_ready``, ``lnk_tx_data[31:0]``, left to
+       right
+   * - right, x = 2,406.22, upper group
+     - Metal3
+     - y = 1,052.94 to 1,073.94, 4.2 um pitch
+     - ``stop_ack_gate``, ``stop_req_gate``, ``rst_gate_n``, ``clk_gate``,
+       ``gate_open``, ``gate_extract``, bottom to top
+   * - right, x = 2,406.22, lower group
+     - Metal3
+     - y = 778.26 to 799.26, 4.2 um pitch
+     - ``core_busy``, ``stop_ack_core``, ``stop_req_core``, ``clk_core``,
+       ``rst_core_n``, ``rst_por_n``, bottom to top
+   * - notch top edge, y = 835.88
+     - Metal2
+     - x = 958.08 down to 857.28, 4.8 um pitch
+     - ``clk_acq``, ``rst_acq_n``, ``stop_req_acq``, ``stop_ack_acq``,
+       ``ing_valid``, ``ing_last``, ``ing_data[31:16]``, from the inner corner
+       leftward
+   * - notch right edge, x = 963.38
+     - Metal3
+     - y = 831.18 down to 768.18, 4.2 um pitch
+     - ``ing_data[15:0]``, from the inner corner downward
+   * - bottom, y = 0.50
+     - Metal2
+     - x = 1,246.56 to 1,328.16, 4.8 um pitch
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, left
+       to right
+
+The host link pins sit in the gap between the two-port memories at the top
+left and the frame store memories at the top right. The gate and core groups
+sit on the right edge between the two frame store pairs, and the ingest pins
+wrap the inner corner of the notch next to the acquisition logic. The test
+pins are in the right leg, clear of the bottom frame store pair.
+
+
+Supply
+======
+
+The block has two supply nets, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins are joined to ``VDD`` inside the block. The supply pins are
+the TopMetal1 straps of the block's grid: vertical straps 2.2 um wide, one net
+every 37.8 um, so each net repeats every 75.6 um. ``VSS`` straps are centred
+at x = 23.68 + 75.6 k um (32 straps) and ``VDD`` straps at x = 61.48 + 75.6 k
+um (31 straps). Straps left of x = 962.88 start above the notch.
+
+The IR drop figure assumes that the chip crosses the block with horizontal
+TopMetal2 straps, a ``VDD`` and a ``VSS`` strap in every 150 um, ``VDD`` at
+37.5 um and ``VSS`` at 112.5 um in each period, counted from the block's lower
+edge. You must drop a via stack wherever such a strap meets a TopMetal1 strap
+of its own net. The feed points used (331 for ``VDD`` and 319 for ``VSS``) are
+listed in ``signoff/power_sources.toml``, which ``scripts/power_sources.tcl``
+writes from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Static IR drop, worst rail
+     - 0.179% of the supply (2.15 mV), limit 3% (run r08)
+   * - Power at the typical corner, workload run
+     - 79.3 mW, of which 44.0 mW in the clock trees (run r08)
+   * - Current density in straps and vias
+     - worst 25.1% of the technology's DC limit (run r08)
+
+The drop is the block's own, from the TopMetal1 pins to the cells. The drop
+of the chip's grid up to the TopMetal2 straps adds to it, so the 3% must be
+shared between the two levels. If your TopMetal2 grid is coarser than a strap
+pair every 150 um, each TopMetal1 strap is fed at fewer points, and the part
+of the drop along the straps grows roughly with the square of the feed
+spacing. The figure above then no longer holds. Set the pitch and offsets in
+``scripts/power_sources.tcl`` to your grid, regenerate the feed points, and run
+the sign-off command's ``ir`` check again.
+
+
+Clocks
+======
+
+The four functional clocks are asynchronous to each other, and every clock
+port must be driven by a free-running clock. The block gates each domain at
+its root itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 24 24
+
+   * - Port
+     - Period
+     - Domain
+     - Stopped by the chip
+     - Insertion delay, skew (r08)
+   * - ``clk_core``
+     - 8.510 ns (117.5 MHz)
+     - frame store, deconvolver, memories
+     - between acquisition runs, while ``core_busy`` is low
+     - 2.569 ns, 0.405 ns
+   * - ``clk_acq``
+     - 12.5 ns (80 MHz)
+     - ingest
+     - when the front end sleeps
+     - 1.418 ns, 0.191 ns
+   * - ``clk_gate``
+     - 25.0 ns (40 MHz)
+     - gate sequencer
+     - with the ion source
+     - 1.202 ns, 0.072 ns
+   * - ``clk_link``
+     - 20.0 ns (50 MHz)
+     - configuration, run control, status, host link
+     - when the link sleeps
+     - 1.717 ns, 0.262 ns
+
+Insertion delay and skew are extracted values at the slow corner, within the
+specification's limits of 2.7 ns and 0.6 ns. In shift mode the tester drives
+all four clock ports at 25 MHz (section Scan).
+
+Stop and restart
+----------------
+
+Each domain has a four-phase handshake with the chip's clock controller.
+Raise ``stop_req_<domain>`` (an asynchronous level) to ask for the domain's
+clock to be held. The block synchronizes it on the free-running clock, closes
+its root clock gate, and raises ``stop_ack_<domain>`` with the first held
+edge. Lower the request to restart, and ``stop_ack`` falls with the first
+passed edge. Keep the clock port running while the domain is stopped, because
+the handshake runs on it.
+
+The stop takes four cycles of that domain from the first edge that samples the
+request to the held edge, and the restart four to the first passed edge. A
+request that changes inside the first synchronizer flop's setup window is taken
+one edge later, which gives five. The bound is six cycles. The bench measured
+4 and 4 in every domain (run r12). The edge-by-edge sequence is in the
+Vostok-DCV specification, section Stop handshake.
+
+``stop_ack`` and ``core_busy`` are register outputs that your controller must
+synchronize. While ``clk_link`` is held, ``lnk_rx_ready`` and
+``lnk_tx_valid`` are forced low, so a host on the free-running ``clk_link``
+loses or repeats no word. A domain reset opens its clock gate and clears
+``stop_ack``, and a request that is still high after the reset is taken
+again four cycles later.
+
+The core rule
+-------------
+
+``core_busy`` rises at the second rising edge of ``clk_link`` after the edge
+that accepts a ``RUN`` start header, and falls once the run has drained, after
+the last spectrum word and the last core event have entered the transmit
+crossing. Never request a core stop while ``core_busy`` is high. Between runs
+you can stop the core clock. Configuration lives in the link domain, so you
+can configure the block while the core is stopped, and the rise of
+``core_busy`` at a ``RUN`` start is your signal to let the core run again.
+
+What a stop of each domain does during a run is given in the Vostok-DCV
+specification, section Stops during a run. In short, a gate or link stop
+keeps the run going, and an acquisition stop ends it with cause ``ACQ_STOP``.
+A run drains only once every domain has left it on its own clock, so after an
+acquisition stop ``core_busy`` stays high until ``clk_acq`` runs again, and a
+gate or core clock held at a run end delays the drain in the same way.
+
+
+Resets
+======
+
+There are five active-low resets. The power-on reset ``rst_por_n`` is ANDed
+into each domain reset ahead of its synchronizer, so it resets the whole
+block. A domain reset is asserted asynchronously and released through a
+two-flop synchronizer and a release flip-flop on the domain's free-running
+clock, so the domain leaves reset on the third rising edge after the release
+(the fourth if the release falls in the first flop's setup window). Every
+free-running clock must toggle while any reset is asserted and until it has
+been released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 22 52
+
+   * - Reset
+     - Minimum low time
+     - Slowest clock that must see it
+     - What it clears
+   * - ``rst_core_n``
+     - 80 ns
+     - 4 cycles of ``clk_link``
+     - both frame buffers and the deconvolution in progress, uncounted. A run
+       ends with ``CORE_RESET``, and an open spectrum packet is closed with an
+       abort trailer
+   * - ``rst_acq_n``
+     - 80 ns
+     - 4 cycles of ``clk_link``
+     - a partial extraction. A run ends with ``ACQ_RESET`` and its open frame
+       is discarded, and a deconvolution in progress finishes and is sent
+   * - ``rst_gate_n``
+     - 100 ns
+     - 4 cycles of ``clk_gate``
+     - the gate sequencer, with ``gate_open`` and ``gate_extract`` low at
+       once. A run ends with ``GATE_RESET``
+   * - ``rst_link_n``
+     - 80 ns
+     - 4 cycles of ``clk_link``
+     - a receive packet in progress. Configuration, the run, status and the
+       transmit stream are kept, and the word held on ``lnk_tx_data`` is
+       offered again
+   * - ``rst_por_n``
+     - 100 ns
+     - 4 cycles of ``clk_gate``
+     - the whole block, crossings included. Configuration and counters return
+       to their reset values
+
+A reset of the core, acquisition or gate domain outside a run ends nothing.
+No port accepts a transfer while the logic behind it is in reset:
+``lnk_rx_ready`` and ``lnk_tx_valid`` are low during a link or power-on reset,
+and ingest words are ignored during an acquisition reset. The full effect of
+each reset is in the Vostok-DCV specification, section What each reset alone
+does.
+
+Two limits bind the reset controller:
+
+* Assert ``rst_link_n`` while ``lnk_tx_ready`` is low, or while ``clk_link``
+  is stopped, or at least away from the rising edge of ``clk_link``. A link
+  reset inside the setup window of an edge at which the host takes a word can
+  leave the word both sent and offered again, or taken by neither side.
+* The link run control sees the core, acquisition and gate resets through
+  synchronizers on the gated link clock. Hold such a reset until ``clk_link``
+  has run for the minimum length, counted in running link cycles. A reset
+  that starts and ends while ``clk_link`` is stopped can be missed, and the
+  domain then stays out of the run in progress. Otherwise end the run with a
+  ``RUN`` stop.
+
+
+Scan
+====
+
+The block has eight scan chains, each inside one domain, so no lockup latches
+are needed. Every chain ends on a flip-flop that a reset clears, so
+``scan_out`` is known after reset in the functional mode too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Contents
+   * - 0 to 4
+     - ``clk_core``
+     - 1,137 or 1,138 each
+     - the core domain, split by location
+   * - 5
+     - ``clk_acq``
+     - 980
+     - the acquisition domain
+   * - 6
+     - ``clk_gate``
+     - 80
+     - the gate domain
+   * - 7
+     - ``clk_link``
+     - 952
+     - the link domain
+
+To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1, and drive all four
+clock ports at 25 MHz (40 ns). ``test_mode`` holds every synchronized reset
+inactive and opens every root clock gate. You must also hold all five reset
+ports high during shift. The reset synchronizers are on the chains and are
+cleared by the raw reset, which ``test_mode`` does not mask, so a reset held
+low breaks the chain that holds them. In the functional mode ``test_mode`` and
+``scan_en`` must be 0.
+
+
+Port budgets
+============
+
+The budgets below are what the block's constraints leave to the chip, as
+external input or output delay. The ingest, host link and scan budgets count
+from the mean arrival of the clock at the block's registers, so the block's
+insertion delay is not charged to them. Time your side from the same point,
+which the Liberty views contain. The gate outputs go to pads, so their budget
+counts from the clock at the block's ``clk_gate`` pin, and the block's
+insertion delay is part of the 11.25 ns it keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 20 38
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Counted from
+   * - ``ing_data``, ``ing_valid``, ``ing_last`` (in)
+     - ``clk_acq``
+     - 5.0 ns (40%), hold 0 ns
+     - the mean arrival of ``clk_acq`` at the block's registers
+   * - ``lnk_rx_data``, ``lnk_rx_valid``, ``lnk_tx_ready`` (in)
+     - ``clk_link``
+     - 9.0 ns (45%), hold 0 ns
+     - the mean arrival of ``clk_link`` at the block's registers
+   * - ``lnk_rx_ready``, ``lnk_tx_data``, ``lnk_tx_valid`` (out)
+     - ``clk_link``
+     - 9.0 ns (45%), hold 0 ns
+     - the mean arrival of ``clk_link`` at the block's registers
+   * - ``gate_open``, ``gate_extract`` (out)
+     - ``clk_gate``
+     - 13.75 ns (55%), hold 0 ns
+     - ``clk_gate`` at the block's pin
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, shift mode
+     - the chain's clock at 40 ns
+     - 16.0 ns (40%), hold 0 ns
+     - the mean arrival of the chain's clock at its registers
+   * - resets, ``stop_req_*`` (in)
+     - none
+     - the block's path is held to 8.51 ns, no hold check
+     - the pin
+   * - ``stop_ack_*``, ``core_busy`` (out)
+     - none
+     - the block's path is held to 8.51 ns, no hold check
+     - the pin
+
+In the functional mode ``scan_in`` and ``scan_out`` carry only the 8.51 ns
+bound of an asynchronous port. The constraints take every input as driven by
+an ``sg13g2_buf_4`` and every output as loaded with 20 fF, and 50 fF on the
+gate outputs. A heavier load or a weaker driver uses up part of your budget.
+Setup uncertainty is 3% of each period, hold uncertainty 50 ps, and the
+corners carry a 5% derate on cells and nets. The constraints are in
+``constraints/`` by mode (``func.sdc``, ``shift.sdc``) with a common part
+(``shared.sdc``).
+
+
+Views
+=====
+
+``make views`` builds the hand-off views into ``build/views``. It depends on
+the timing ECO, so from a clean checkout it runs the whole flow first, which
+takes hours. Every view comes from the ECO's routed
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``vostok_dcv.gds``
+     - the flow's stream-out of the ECO database, with the kit's cell and
+       SRAM layouts merged in
+   * - LEF
+     - ``vostok_dcv.lef``
+     - ``scripts/write_lef.tcl``: OpenROAD's abstract with every used layer
+       blocked, each blockage cut to the two rectangles of the L, and an
+       ``OVERLAP`` polygon of the L
+   * - Liberty
+     - ``vostok_dcv_<mode>_<corner>.lib``, six files
+     - ``scripts/write_views.tcl``: a timing model of the routed block in
+       ``func`` and in ``shift``, at ``slow_1p08V_125C``, ``fast_1p32V_m40C``
+       and ``typ_1p20V_25C``, each in a session of its own with only that
+       corner's Liberty loaded, the mode's constraints and propagated clocks
+   * - netlist
+     - ``vostok_dcv.v``
+     - the ECO's final Verilog netlist, with scan
+   * - SPEF
+     - ``vostok_dcv.spef``
+     - the flow's OpenRCX extraction of the ECO database with the kit's
+       rules, one RC corner
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``, ``shared.sdc``
+     - copies of ``constraints/``
+
+Each Liberty view is written in its own session because a timing model made
+with several corners loaded takes the slow corner's clock-to-output at every
+corner. The SRAMs have no fast Liberty at -40 C in the kit, so the fast views
+use their ``fast_1p32V_m55C`` models. All six Liberty views are made from the
+one SPEF, while the sign-off command times setup with maximum RC and hold
+with minimum RC.
+
+
+Known limits
+============
+
+These come from the Vostok-DCV specification, section Known limits, and from
+the open sign-off items of run r08. Plan around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - What to do
+   * - Not signed off
+     - The last whole sign-off run (r08) failed on electrical limits and on
+       one shift-mode hold path. The README's target table has the figures.
+   * - Slew and capacitance
+     - 19 pins are over their slew limit and 14 SRAM outputs over 64 fF in
+       the frame store, at the slow corner. Timing is met with them, but
+       the delays of those paths lie outside the cells' characterized range.
+   * - Unbuffered test inputs
+     - ``scan_in[7:0]``, ``scan_en`` and ``test_mode`` drive logic straight
+       from the pin. Drive them with a buffer of your own next to the pin.
+   * - Shift hold on ``scan_in[0]``
+     - Hold in shift mode misses by 0.034 ns at the fast corner (0.010 ns at
+       typical). Delay ``scan_in[0]`` on your side by at least that much.
+   * - Link reset on a taken word
+     - See section Resets. The crossing reset check reports the transmit
+       register ``full_q`` for this race.
+   * - Domain reset while ``clk_link`` is held
+     - See section Resets.
+   * - Reset order at the crossing write stages
+     - A beat torn by a domain reset is cancelled only if the raw reset
+       reaches the crossing's assertion synchronizer no later than the
+       domain's clears reach its first write stage. Both paths are inside
+       the block and start at the same pin, so this needs nothing from you,
+       but no constraint bounds it yet beyond the 8.51 ns on every reset
+       input.
+   * - ``core_busy`` after an acquisition stop
+     - See section The core rule.
+   * - SDC needs the sign-off command
+     - ``func.sdc`` and ``shift.sdc`` source ``/opt/signoff/sdc.tcl`` for its
+       ``at_mean_arrival`` procedure, which refers each budget to the clock pin
+       of the register nearest the domain's mean arrival. You need that file,
+       or that reference pin written in by hand, to read them.
+   * - IR drop and the chip grid
+     - The 0.179% holds only for TopMetal2 straps at 150 um. See section
+       Supply.
+
+
+What was not checked
+====================
+
+* ``make views`` has not been run in any recorded run, so the views have not
+  been read back, and the Liberty models have not been compared with the
+  sign-off command's timing of the block.
+* The LEF has not been checked against the GDS by a chip-level placer or
+  router.
+* No timing was done at chip level, and the budgets above were not checked
+  against your clock tree.
+* The IR drop was computed only with the 150 um TopMetal2 straps described in
+  section Supply, and not with the chip's own grid or its drop.
+* The order of the reset nets at the crossing write stages, given in Known
+  limits, is not shown by any simulation or timing check.
+* Behaviour with a supply off, and any leakage figure, were not checked.
