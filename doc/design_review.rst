@@ -100,8 +100,8 @@ Findings
        which the reset reaches the assertion synchronizer and the FIFO's
        write stage inputs, which is bounded by a timing constraint of 0.15 ns
        (Vostok-DCV specification, sections Reset structure and Known limits).
-     - ``min_resets``, in zero-delay simulation only, which cannot show the
-       setup-window case at the crossings. Its link resets in 0.5 ns steps
+     - ``min_resets``, and ``stops`` for the transmit pushes, in zero-delay
+       simulation only, which cannot show the setup-window case at the crossings. Its link resets in 0.5 ns steps
        around an accepted transmit word, with a host that takes the port 1 ns
        ahead of the edge, cover ``lnk_tx_valid`` (run r10). The crossing reset
        structure check (``check-crossing-resets``) finds no flip-flop against
