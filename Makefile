@@ -12,7 +12,7 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
         check-floorplan early eco views ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
-        check-current-density-planted own-checks stops-regression stops-regression-planted
+        check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted
 
 all: place
 
@@ -120,6 +120,8 @@ views: eco
 # the flow again.
 NETLIST ?= $(FINAL)/6_final.v
 IR_DIR ?= build/signoff/vostok_dcv/ir
+SPEF_DIR ?= build/signoff/vostok_dcv/parasitics
+RESET_ORDER = openroad -no_init -threads $(THREADS) -exit scripts/report_reset_order.tcl
 
 clock-tree-final:
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl TIMING_STAGE=6_final
@@ -132,6 +134,10 @@ check-crossing-resets:
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST)
+
+check-reset-order:
+	CORNER=slow ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef $(RESET_ORDER)
+	CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef $(RESET_ORDER)
 
 check-current-density:
 	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(FINAL)/6_final.odb
@@ -149,13 +155,18 @@ check-current-density-planted:
 	python3 scripts/check_current_density.py --ir-dir tests/cases/current_density_planted \
 	  --odb $(FINAL)/6_final.odb; test $$? -eq 1
 
+check-reset-order-planted:
+	CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef \
+	  PLANTED=tests/cases/reset_order_late_synchronizer.tcl $(RESET_ORDER); test $$? -eq 1
+
 check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
 
-OWN_CHECKS = check-floorplan clock-tree-final scan-shift four-state check-crossing-resets check-current-density
+OWN_CHECKS = check-floorplan clock-tree-final scan-shift four-state check-crossing-resets check-current-density \
+             check-reset-order
 PLANTED_CHECKS = scan-shift-planted four-state-planted check-crossing-resets-planted \
-                 check-current-density-planted
+                 check-current-density-planted check-reset-order-planted
 
 own-checks:
 	@mkdir -p build/own_checks

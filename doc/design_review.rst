@@ -98,17 +98,17 @@ Findings
        through its assertion synchronizer in the same way. The cancel still
        relies on the order in
        which the reset reaches the assertion synchronizer and the FIFO's
-       write stage inputs, which is bounded by a timing constraint of 0.15 ns
+       write stage inputs, which is bounded by a timing constraint of 0.30 ns
        (Vostok-DCV specification, sections Reset structure and Known limits).
      - ``min_resets``, and ``stops`` for the transmit pushes, in zero-delay
-       simulation only, which cannot show the setup-window case at the crossings. Its link resets in 0.5 ns steps
-       around an accepted transmit word, with a host that takes the port 1 ns
-       ahead of the edge, cover ``lnk_tx_valid`` (run r10). The crossing reset
-       structure check (``check-crossing-resets``) finds no flip-flop against
-       the rule. The reset order bound in the functional constraints, upper
-       side timed by sign-off and lower side by
-       ``scripts/report_reset_order.tcl``, measured in run r11 (reset order
-       bound)
+       simulation only, which cannot show the setup-window case at the
+       crossings. Its link resets in 0.5 ns steps around an accepted transmit
+       word, with a host that takes the port 1 ns ahead of the edge, cover
+       ``lnk_tx_valid`` (run r10). The crossing reset structure check
+       (``check-crossing-resets``) finds no flip-flop against the rule. The
+       reset order bound in the functional constraints, its upper side timed
+       by sign-off and the order by the own check ``check-reset-order``
+       (runs r11 and r13)
    * - R8
      - The power-on reset cleared the crossings but not the logic that feeds
        them. With ``rst_link_n`` released 200 ns earlier, ``lnk_rx_ready``
@@ -194,8 +194,8 @@ Findings
        reached the storage. The pop is registered in one stage, so a pop
        sampled in the cycle of the assertion completes.
      - ``min_resets``, and for the order of arrival that the cancel relies on,
-       the reset order bound in the functional constraints and run r11
-       (reset order bound), as for R7
+       the reset order bound in the functional constraints and the own check
+       ``check-reset-order`` (runs r11 and r13), as for R7
    * - C5
      - The four-bit drop count wrapped in a short core stop. A 20 us stop at
        16 extractions per bin dropped 28 extractions, the count wrapped to 12,
