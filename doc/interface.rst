@@ -111,8 +111,9 @@ driven on that clock's rising edge.
      - out
      - 1
      - ``clk_link``
-     - the block offers ``lnk_tx_data``, registered and masked by the link
-       clock enable and the link reset
+     - the block offers ``lnk_tx_data``, registered and masked by a
+       registered copy of the link clock enable and by the link reset's
+       assertion synchronizer
    * - ``lnk_tx_ready``
      - in
      - 1
@@ -229,7 +230,8 @@ valid and ready are both high.
 clock is not held, because the parser takes one word in every cycle.
 
 ``lnk_tx_data`` and ``lnk_tx_valid`` come from flip-flops on the link clock,
-so both change only just after a rising edge of ``clk_link``. ``lnk_tx_valid``
+so both change only just after a rising edge of ``clk_link``, except that
+``rst_por_n`` clears both at once. ``lnk_tx_valid``
 is high while the output register holds a word, except in a link or power-on
 reset (see below) and while the link clock is held. The word stays on
 ``lnk_tx_data`` until it is accepted, also while ``lnk_tx_valid`` is forced
@@ -276,6 +278,14 @@ the first passed edge. The masks are therefore low in every cycle whose closing
 edge is held, and in no other cycle on account of the stop. A host that keeps
 running on the free-running ``clk_link`` loses or repeats no word.
 
+A link reset opens the clock gate while a stop request is pending. The
+``lnk_tx_valid`` mask is then held low in every cycle until the request is
+taken again, while ``lnk_rx_ready`` follows the clock enable. With a request
+that is high when the link domain leaves reset, the receive side can therefore
+take one word at the last passed edge while the transmit side offers none. No
+word is lost, because the held word waits in the output register for the
+restart.
+
 ``rst_por_n`` pulls both signals low as soon as it is asserted, and
 ``rst_link_n`` does the same to ``lnk_rx_ready``. ``lnk_tx_valid`` takes the
 link reset through the reset's assertion synchronizer instead, because the
@@ -297,8 +307,10 @@ A word can therefore still be accepted at edge 1 and edge 2, and at edge 3 in
 the second case. Such a word is taken exactly once: it leaves the output
 register as at any other edge and is not offered again after the reset. A word
 that is not accepted by then stays in the register and is offered again,
-unchanged, from the second edge after ``rst_link_n`` is released, which is one
-edge before ``lnk_rx_ready`` rises. If you do not want a word accepted after
+unchanged, from the second edge after ``rst_link_n`` is released. That is
+normally one edge before ``lnk_rx_ready`` rises, and can be up to two edges
+before it or at the same edge, because the assertion and release synchronizers
+resolve independently. If you do not want a word accepted after
 you assert ``rst_link_n``, hold ``lnk_tx_ready`` low from the same edge.
 
 Receive words
@@ -847,7 +859,9 @@ Where requests meet
        extractions and then ``DROP_LIMIT``, as described in Crossing beats.
    * - a stop request against a domain reset
      - The reset opens the clock gate. A request still high after the reset
-       is taken four cycles later.
+       is taken four cycles later in the core, acquisition and gate domains,
+       and two cycles later in the link domain, whose request synchronizer
+       only the power-on reset clears.
    * - a full extraction FIFO against a new extraction
      - The extraction is dropped and counted, and the next beat carries the
        count.
