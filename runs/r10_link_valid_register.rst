@@ -105,3 +105,22 @@ new output path, gate-level simulation, the crossings check on the final netlist
 four-state were not run. The testbench has zero delay, so the sweep shows the order of the handshake
 and not metastability. A link reset while a link stop is requested, whose release now clears the enable
 at the next edge, has no testbench case.
+
+Review
+------
+
+The changed handshake was then reviewed by someone given only the requirements, the RTL change and the
+interface text, with the task of breaking it. A directed testbench of the real reset synchronizers,
+stop controller, clock gate, transmit FIFO and framer ran 22 seeds of 3,000 random actions each (link
+resets of 80 to 179 ns, pulses of 0.3 to 40 ns, back-to-back resets, stops and restarts with and
+without a reset, power-on resets) against a host that toggles ``lnk_tx_ready`` up to three times a
+cycle and samples 1 ns ahead of the edge. Every word reached the host once and in order. With the old
+mask put back, one seed gave 709 repeated or out-of-order words.
+
+No RTL fault was shown. Three faults of the interface text were, and are corrected: a link stop request
+that is still high after a link reset is taken two cycles later, not four; with such a request the
+transmit mask stays low while ``lnk_rx_ready`` can take one word; and the release order of the
+transmit offer and ``lnk_rx_ready`` can differ by up to two edges. The review also reasoned, without a
+simulation, that a link reset asserted while ``clk_link`` is held can set the clock enable next to the
+clock gate latch's closing and pass a short pulse to state that survives the reset. This was so before
+the change as well, and it now stands in the specification's Known limits.
