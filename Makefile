@@ -192,8 +192,10 @@ pictures:
 
 # Whole sign-off from a clean checkout
 # The sign-off run comes first, because the current density check reads its supply analysis.
+# RECORD=--record writes runs/signoff.csv from this run instead of comparing with it.
+RECORD ?=
 signoff: eco views
-	$(SIGNOFF)
+	$(SIGNOFF) $(RECORD)
 	$(MAKE) --no-print-directory own-checks
 
 clean:
