@@ -9,7 +9,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
 SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
 
 .PHONY: pictures all model bench synth floorplan place-global place cts grt route finish clock-tree \
-        check-floorplan early eco views ci signoff clean \
+        check-floorplan early eco views views-sdc views-sdc-planted views-commit ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
         check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted
@@ -99,21 +99,73 @@ eco: finish
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 
 # Hand-off views
-# Each Liberty view is written in a session of its own, one mode and one corner at a time.
+# The views read the sign-off command's own extraction of the ECO database, maximum RC at the slow
+# corner, nominal at typical and minimum RC at the fast corner. Each Liberty view is written in a
+# session of its own, one mode and one corner at a time. VIEWS_FROM= writes them from a database that
+# is already in place, without running the ECO.
 VIEWS = build/views
-views: eco
+VIEWS_FROM ?= eco
+VIEW_EXTRACTION = $(WORK)/signoff_views/parasitics
+VIEW_CORNERS = slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+VIEW_SPEF = VIEW_SPEF_SLOW=$(CURDIR)/$(VIEW_EXTRACTION)/slow_1p08V_125C.spef \
+            VIEW_SPEF_TYP=$(CURDIR)/$(VIEW_EXTRACTION)/typ_1p20V_25C.spef \
+            VIEW_SPEF_FAST=$(CURDIR)/$(VIEW_EXTRACTION)/fast_1p32V_m40C.spef
+VIEW_CHECK = $(ORFS) FLOW_VARIANT=eco run OPENROAD_EXE=sta RUN_SCRIPT=$(CURDIR)/scripts/check_view_sdc.tcl \
+             VIEWS_DIR=$(CURDIR)/$(VIEWS)
+views: $(VIEWS_FROM)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	$(SIGNOFF) --only parasitics --out $(WORK)/signoff_views
+	cp $(FINAL)/6_final.gds $(VIEWS)/vostok_dcv.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/vostok_dcv.v
+	for pair in $(VIEW_CORNERS); do \
+	  cp $(VIEW_EXTRACTION)/$${pair#*:}.spef $(VIEWS)/vostok_dcv_$${pair%%:*}.spef || exit 1; \
+	done
 	for mode in func shift; do \
-	  for corner in slow fast typ; do \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner VIEW_MODE=$$mode \
-	      VIEW_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_view_sdc.tcl VIEW_MODE=$$mode \
+	    $(VIEW_SPEF) VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_$${mode}_sdc || exit 1; \
+	  for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=$$corner \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SPEF=$(CURDIR)/$(VIEW_EXTRACTION)/$${pair#*:}.spef \
+	      VIEWS_DIR=$(CURDIR)/$(VIEWS) RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
 	  done; \
 	done
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/write_lef.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS)
-	cp $(FINAL)/6_final.gds $(VIEWS)/vostok_dcv.gds
-	cp $(FINAL)/6_final.v $(VIEWS)/vostok_dcv.v
-	cp $(FINAL)/6_final.spef $(VIEWS)/vostok_dcv.spef
-	cp constraints/func.sdc constraints/shift.sdc constraints/shared.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory views-sdc
+
+# Resolved constraints against their source, read in sta from the views alone
+# Each mode is timed at the slow and the fast corner, once from constraints/ and once from the resolved
+# file in a session of its own, and the worst slacks must agree within 5 ps.
+VIEW_SDC_CORNERS = slow fast
+VIEW_FIGURES = $(WORK)/views_sdc
+views-sdc:
+	mkdir -p $(VIEW_FIGURES)
+	for mode in func shift; do \
+	  for corner in $(VIEW_SDC_CORNERS); do \
+	    for role in source resolved; do \
+	      $(VIEW_CHECK) CORNERS=$$corner VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_ROLE=$$role \
+	        VIEW_SDC=$(CURDIR)/$(VIEWS)/vostok_dcv_$$mode.sdc VIEW_FIGURES=$(CURDIR)/$(VIEW_FIGURES)/$${mode}_$$corner.txt \
+	        RUN_LOG_NAME_STEM=views_sdc_$${mode}_$${corner}_$$role || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# A resolved file that lost its propagated clocks must fail the comparison
+views-sdc-planted:
+	mkdir -p build/views_planted
+	sed -f tests/cases/view_sdc_ideal_clocks.sed $(VIEWS)/vostok_dcv_func.sdc > build/views_planted/vostok_dcv_func.sdc
+	$(VIEW_CHECK) CORNERS=slow VIEW_MODE=func VIEW_CORNER=slow VIEW_ROLE=resolved \
+	  VIEW_SDC=$(CURDIR)/build/views_planted/vostok_dcv_func.sdc VIEW_FIGURES=$(CURDIR)/$(VIEW_FIGURES)/func_slow.txt \
+	  RUN_LOG_NAME_STEM=views_sdc_planted; test $$? -ne 0
+	grep "^FAIL func" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_sdc_planted.log
+
+# Committed views
+# views/ holds the LEF and the six Liberty views, which every sign-off run compares with build/views.
+# Renew them with make views, then this target, from the database that is signed off.
+views-commit:
+	mkdir -p views
+	cp $(VIEWS)/vostok_dcv.lef $(VIEWS)/vostok_dcv_*.lib views/
 
 # Own checks on the routed design
 # Each reads the flow's results as they are and fails when they are missing, so none of them starts
