@@ -382,8 +382,9 @@ Views
 
 ``make views`` builds the hand-off views into ``build/views``. It depends on
 the timing ECO, so from a clean checkout it runs the whole flow first, which
-takes hours. Every view comes from the ECO's routed
-database.
+takes hours. Every view comes from the ECO's routed database, and the
+parasitics come from the sign-off command's own extraction of it
+(``signoff run ... --only parasitics``).
 
 .. list-table::
    :header-rows: 1
@@ -404,26 +405,62 @@ database.
    * - Liberty
      - ``vostok_dcv_<mode>_<corner>.lib``, six files
      - ``scripts/write_views.tcl``: a timing model of the routed block in
-       ``func`` and in ``shift``, at ``slow_1p08V_125C``, ``fast_1p32V_m40C``
-       and ``typ_1p20V_25C``, each in a session of its own with only that
-       corner's Liberty loaded, the mode's constraints and propagated clocks
+       ``func`` and in ``shift`` at each corner, in a session of its own with
+       that corner's Liberty and extraction, the mode's constraints and
+       propagated clocks
    * - netlist
      - ``vostok_dcv.v``
      - the ECO's final Verilog netlist, with scan
    * - SPEF
-     - ``vostok_dcv.spef``
-     - the flow's OpenRCX extraction of the ECO database with the kit's
-       rules, one RC corner
+     - ``vostok_dcv_<corner>.spef``, three files
+     - the sign-off command's extraction at each corner
    * - SDC
-     - ``func.sdc``, ``shift.sdc``, ``shared.sdc``
-     - copies of ``constraints/``
+     - ``vostok_dcv_func.sdc``, ``vostok_dcv_shift.sdc``
+     - ``scripts/write_view_sdc.tcl``: each mode's constraints as
+       ``write_sdc`` gives them on the routed database with all three corners
+       loaded, every budget resolved to its reference pin
 
-Each Liberty view is written in its own session because a timing model made
-with several corners loaded takes the slow corner's clock-to-output at every
-corner. The SRAMs have no fast Liberty at -40 C in the kit, so the fast views
-use their ``fast_1p32V_m55C`` models. All six Liberty views are made from the
-one SPEF, while the sign-off command times setup with maximum RC and hold
-with minimum RC.
+The corners pair Liberty and extraction as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Corner
+     - Cell Liberty
+     - SRAM Liberty
+     - Extraction
+   * - ``slow``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - maximum RC, ``slow_1p08V_125C.spef``
+   * - ``typ``
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal, ``typ_1p20V_25C.spef``
+   * - ``fast``
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - minimum RC, ``fast_1p32V_m40C.spef``
+
+The kit has no SRAM Liberty at -40 C, so the fast views time the memories at
+-55 C. Each Liberty view is written in its own session because a timing model
+made with several corners loaded takes the slow corner's clock-to-output at
+every corner. The views leave the driving cell off the clock ports, because
+``write_timing_model`` would otherwise count its delay into every arc (0.27 ns
+of clock-to-output at the slow corner on run r08). Your own clock tree drives
+those pins.
+
+The resolved SDC files read in any STA without the sign-off command's
+procedures. ``make views`` times each of them in ``sta`` from the netlist and
+SPEF above, at the slow and the fast corner, and fails unless its worst setup
+and hold slack lie within 5 ps of the source constraints'. Note that a
+resolved file fixes one reference pin for every corner, where the source picks
+the pin again at each corner.
+
+A copy of the LEF and of the six Liberty views is kept in ``views/``, and the
+sign-off run checks that it equals ``build/views``. After ``make views`` on a
+new database, ``make views-commit`` renews the copy.
 
 
 Known limits
@@ -465,11 +502,12 @@ the open sign-off items of run r08. Plan around them.
        input.
    * - ``core_busy`` after an acquisition stop
      - See section The core rule.
-   * - SDC needs the sign-off command
-     - ``func.sdc`` and ``shift.sdc`` source ``/opt/signoff/sdc.tcl`` for its
-       ``at_mean_arrival`` procedure, which refers each budget to the clock pin
-       of the register nearest the domain's mean arrival. You need that file,
-       or that reference pin written in by hand, to read them.
+   * - Source SDC needs the sign-off command
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` source
+       ``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival`` procedure, which
+       refers each budget to the clock pin of the register nearest the
+       domain's mean arrival. Read the resolved files from ``build/views``
+       instead.
    * - IR drop and the chip grid
      - The 0.179% holds only for TopMetal2 straps at 150 um. See section
        Supply.
@@ -478,9 +516,9 @@ the open sign-off items of run r08. Plan around them.
 What was not checked
 ====================
 
-* ``make views`` has not been run in any recorded run, so the views have not
-  been read back, and the Liberty models have not been compared with the
-  sign-off command's timing of the block.
+* ``make views`` has been run only on the database of run r08, and the
+  Liberty models have not been compared with the sign-off command's timing of
+  the block.
 * The LEF has not been checked against the GDS by a chip-level placer or
   router.
 * No timing was done at chip level, and the budgets above were not checked
