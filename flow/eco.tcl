@@ -101,6 +101,31 @@ foreach net [$block getNets] {
     dict set changed [$net getName] 1
   }
 }
+# Unroute the nets that the flow's router left in violation
+# The router can end its passes with a few shorts that it no longer moves, such as three frame store
+# read nets on one TopMetal1 track over an SRAM (run r13). Unrouted here, they get new global routes.
+set left 0
+set report [open $::env(ECO_ROUTE_DRC)]
+while {[gets $report line] >= 0} {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach source [lrange [split [string trim $line]] 1 end] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: net $name of the routing report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr left
+    }
+  }
+}
+close $report
+puts "ECO: $left more nets from the flow's routing violations"
 set unrouted 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
