@@ -82,8 +82,8 @@ ci: model bench check-floorplan early check-crossing-resets-planted
 
 # Timing ECO on the routed database
 # The repair runs as a flow variant of its own, so the routed base stays as the flow made it. It reads
-# the sign-off command's extraction of the routed base, first in shift mode for hold, then in the
-# functional mode.
+# the sign-off command's extraction of the routed base, first in shift mode for hold, then for the nets
+# over a slew or capacitance limit, then in the functional mode.
 FINAL = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
 ECO_EXTRACTION = $(WORK)/signoff_pre_eco
 ECO_SPEF = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
@@ -95,6 +95,7 @@ eco: finish
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_start.sdc
 	$(SIGNOFF) --only parasitics -D variant=base --out $(ECO_EXTRACTION)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl $(ECO_SPEF)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_electrical.tcl $(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
@@ -162,8 +163,8 @@ views-sdc-planted:
 	grep "^FAIL func" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_sdc_planted.log
 
 # Committed views
-# views/ holds the LEF and the six Liberty views, which every sign-off run compares with build/views.
-# Renew them with make views, then this target, from the database that is signed off.
+# views/ is to hold the LEF and the six Liberty views of the database that is signed off, which every
+# sign-off run then compares with build/views.
 views-commit:
 	mkdir -p views
 	cp $(VIEWS)/vostok_dcv.lef $(VIEWS)/vostok_dcv_*.lib views/

@@ -458,9 +458,10 @@ and hold slack lie within 5 ps of the source constraints'. Note that a
 resolved file fixes one reference pin for every corner, where the source picks
 the pin again at each corner.
 
-A copy of the LEF and of the six Liberty views is kept in ``views/``, and the
-sign-off run checks that it equals ``build/views``. After ``make views`` on a
-new database, ``make views-commit`` renews the copy.
+A copy of the LEF and of the six Liberty views is to be kept in ``views/``,
+written by ``make views-commit`` from the database that is signed off, and
+every sign-off run will then check that it equals ``build/views``. No copy is
+committed yet, because no database has been signed off.
 
 
 Known limits

@@ -1,10 +1,10 @@
 # Timing ECO on the routed block
 
-# Read the shift session's database with the functional constraints
+# Read the electrical session's database with the functional constraints
 # Port budgets follow the built tree, and the scan enable and test mode stay free so that shift paths
 # are repaired too, as in placement.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_shift.odb 6_eco_start.sdc
+load_design 6_eco_electrical.odb 6_eco_start.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)

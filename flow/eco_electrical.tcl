@@ -1,0 +1,99 @@
+# Electrical repair on the routed block
+
+# Read the shift session's database with the functional constraints and the sign-off extraction
+# repair_design cannot judge a net that sign-off's extraction calls too slow, because the split net
+# keeps the extracted wire of the whole. Each net over a slew or capacitance limit in the extraction
+# therefore gets a strong buffer beside its driver here, which then drives the long wire, and the
+# functional session that follows repairs and routes the result.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_shift.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# List the pins over a limit
+set listing $::env(RESULTS_DIR)/6_eco_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $listing
+set pins {}
+set report [open $listing]
+while {[gets $report line] >= 0} {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    lappend pins $pin
+  }
+}
+close $report
+puts "Electrical: [llength [lsort -unique $pins]] pins over a slew or capacitance limit"
+
+# Find the driver of each such pin's net
+# The report names an instance with brackets as the database does, but without their escapes.
+proc pin_net {block name} {
+  set index [string last / $name]
+  if {$index < 0} {
+    set bterm [$block findBTerm $name]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst_name [string range $name 0 [expr {$index - 1}]]
+  set term [string range $name [expr {$index + 1}] end]
+  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm $term]
+      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+  }
+  return "NULL"
+}
+set drivers {}
+foreach name [lsort -unique $pins] {
+  set net [pin_net $block $name]
+  if {$net eq "NULL"} {
+    error "Electrical: no net for $name"
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "Electrical: $name is driven by a port, left to the port buffer"
+    continue
+  }
+  dict set drivers [$net getName] $driver
+}
+
+# Buffer each net beside its driver
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set count 0
+dict for {name driver} $drivers {
+  set net [$block findNet $name]
+  set inst [$driver getInst]
+  set buffer [odb::dbInst_create $block $master "eco_electrical_$count"]
+  set buffered [odb::dbNet_create $block "eco_electrical_net_$count"]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Electrical: [$inst getName] drives $name through eco_electrical_$count"
+  incr count
+}
+global_connect
+detailed_placement
+check_placement -verbose
+puts "Electrical: $count buffers inserted"
+
+orfs_write_db $::env(RESULTS_DIR)/6_eco_electrical.odb

@@ -67,7 +67,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make synth` ... `make finish` | Flow stages into `build/orfs` (`WORK=` moves it) |
 | `make eco` | The timing ECO on the routed database, as the flow variant `eco` |
 | `make views` | Hand-off views in `build/views`: GDS, LEF of the L, Liberty per mode (`func`, `shift`) and corner (slow, fast, typ), netlist, SPEF per corner from the sign-off command's extraction, and each mode's SDC resolved on the routed database and timed against its source |
-| `make views-commit` | Copies the LEF and the six Liberty views from `build/views` into `views/`, which every sign-off run compares with the views just built |
+| `make views-commit` | Copies the LEF and the six Liberty views from `build/views` into `views/`, for the database that is signed off |
 | `make own-checks` | The project's own checks on the routed design and their planted faults |
 | `make signoff` | Every stage, the ECO, the views, the whole sign-off run and the own checks (about three hours on 4 threads) |
 
