@@ -1,10 +1,10 @@
 # Electrical repair on the routed block
 
 # Read the shift session's database with the functional constraints and the sign-off extraction
-# repair_design cannot judge a net that sign-off's extraction calls too slow, because the split net
-# keeps the extracted wire of the whole. Each net over a slew or capacitance limit in the extraction
-# therefore gets a strong buffer beside its driver here, which then drives the long wire, and the
-# functional session that follows repairs and routes the result.
+# repair_design cannot judge a net that sign-off's extraction calls too slow, because the part that it
+# splits off keeps the extracted wire of the whole. Each net over a slew or capacitance limit in the
+# extraction therefore gets a strong buffer beside its driver here, which then drives the long wire,
+# and the functional session that follows repairs and routes the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_shift.odb 6_eco_start.sdc
 set block [ord::get_db_block]
@@ -66,25 +66,19 @@ foreach name [lsort -unique $pins] {
 }
 
 # Buffer each net beside its driver
+# The buffer takes over the net and its extracted wire, and the driver gets a new short net to the
+# buffer, so that the extraction read in the functional session still describes the long wire.
 set master [[ord::get_db] findMaster sg13g2_buf_8]
 set count 0
 dict for {name driver} $drivers {
   set net [$block findNet $name]
   set inst [$driver getInst]
   set buffer [odb::dbInst_create $block $master "eco_electrical_$count"]
-  set buffered [odb::dbNet_create $block "eco_electrical_net_$count"]
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
+  set driving [odb::dbNet_create $block "eco_electrical_net_$count"]
+  $driver disconnect
+  $driver connect $driving
+  [$buffer findITerm A] connect $driving
+  [$buffer findITerm X] connect $net
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
