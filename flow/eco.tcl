@@ -49,22 +49,6 @@ close $record
 
 # Repair slew, capacitance, fanout, setup and hold
 global_route -start_incremental
-
-# Show the nets made by the earlier sessions to the incremental global route
-# The router only routes again what changes after -start_incremental. A net that an earlier session
-# made has no wire and would otherwise get no route guide, so its pins are connected again here.
-set earlier 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $before_nets [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  incr earlier
-}
-puts "ECO: $earlier nets from the earlier sessions"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose

@@ -79,7 +79,34 @@ dict for {name driver} $drivers {
   $driver connect $driving
   [$buffer findITerm A] connect $driving
   [$buffer findITerm X] connect $net
+
+  # Start the buffer 30 um from the driver toward its loads
+  # A buffer beside its driver gives a net inside one global routing cell, which the incremental
+  # global route gave no guide, and 13 such nets stayed open (run r15). A few cells away the
+  # net crosses a cell edge and is routed.
   lassign [$inst getLocation] x y
+  set load_x 0.0
+  set load_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set load_x [expr {$load_x + $lx}]
+      set load_y [expr {$load_y + $ly}]
+      incr loads
+    }
+  }
+  set step [expr {30.0 * [$block getDbUnitsPerMicron]}]
+  if {$loads > 0} {
+    set dx [expr {$load_x / $loads - $x}]
+    set dy [expr {$load_y / $loads - $y}]
+    set length [expr {max(1.0, hypot($dx, $dy))}]
+    set x [expr {round($x + $step * $dx / $length)}]
+    set y [expr {round($y + $step * $dy / $length)}]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "Electrical: [$inst getName] drives $name through eco_electrical_$count"
