@@ -248,9 +248,12 @@ pictures:
 # The sign-off run comes first, because the current density check reads its supply analysis.
 # RECORD=--record writes runs/signoff.csv from this run instead of comparing with it.
 RECORD ?=
+# The own checks run after a failed sign-off run too, and the target fails if either failed.
 signoff: eco views
-	$(SIGNOFF) $(RECORD)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	$(SIGNOFF) $(RECORD) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/orfs build/signoff

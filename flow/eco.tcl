@@ -49,6 +49,22 @@ close $record
 
 # Repair slew, capacitance, fanout, setup and hold
 global_route -start_incremental
+
+# Move each cell of the earlier sessions by a site and back
+# The incremental global route only routes nets that change after -start_incremental, and a net that
+# an earlier session made has no wire, so it would get no route guide and stay open (run r16). A move
+# marks the cell's nets; reconnecting their pins does not.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "ECO: $moved cells from the earlier sessions marked for routing"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
