@@ -50,10 +50,11 @@ close $record
 # Repair slew, capacitance, fanout, setup and hold
 global_route -start_incremental
 
-# Move each cell of the earlier sessions by a site and back
+# Move each cell of the earlier sessions by its width
 # The incremental global route only routes nets that change after -start_incremental, and a net that
 # an earlier session made has no wire, so it would get no route guide and stay open (run r16). A move
-# marks the cell's nets; reconnecting their pins does not.
+# that stays marks the cell's nets, and the legalization below puts the cell on a free site. Neither
+# reconnecting the pins nor moving the cell there and back does.
 set moved 0
 foreach inst [$block getInsts] {
   if {[dict exists $before_cells [$inst getName]]} {
@@ -61,7 +62,6 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-  $inst setLocation $x $y
   incr moved
 }
 puts "ECO: $moved cells from the earlier sessions marked for routing"
