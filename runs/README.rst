@@ -102,19 +102,56 @@ estimate marks as overflowed.
      - 0 (global route)
      - 3 router shorts
      - not read
+   * - r13 closure trial
+     - cf19084, restarted at 3060ef4
+     - detailed route, stopped in pass 56
+     - +0.068 (global route)
+     - 0
+     - not read
+     - 0 (global route)
+     - 3 TopMetal1 shorts
+     - not read
+   * - r14 first closing run
+     - 28fc3b2, clean clone
+     - GDS after the ECO, whole sign-off run
+     - +0.050
+     - 0
+     - +0.032
+     - 0 (global route)
+     - 0 router, kit deck below
+     - see record
+   * - r15 electrical ECO trial
+     - 7b79741, on r14's database
+     - routed ECO, timing and routing checks
+     - +0.005
+     - 0
+     - +0.030
+     - not read
+     - 13 open nets
+     - not read
+   * - r16 second closing run
+     - 743b5b3, clean clone
+     - routed ECO, stopped in the views
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router, 16 open nets
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
 Area is the sign-off command's ``cell_area_um2`` (standard cells without fill, SRAM aside).
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares with. It is
-written by ``signoff run signoff/vostok_dcv.toml -D work=build/r08 --record`` from run r08's database,
-and is renewed the same way after a change that moves them.
+written by the closing run's ``make signoff RECORD=--record`` and renewed the same way after a change
+that moves them.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit cc5d600. No run from r05 on changed it. From now on an
+The RTL is frozen as it stands since commit cc5d600, with one change since: run r10 drives
+``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding and design review case R7. An
 RTL change needs a reason from a report, a review or a failing test, and its run record gives that
 reason.
 
@@ -133,4 +170,8 @@ Records
 * ``r10_link_valid_register.rst``: ``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding.
 * ``r11_reset_order_bound.rst``: the reset order bound at the crossing write stages, on r08's database.
 * ``r12_stop_regression.rst``: the stop regression over 50 seeds, with the beats checked and the latencies.
+* ``r13_closure_trial.rst``: the read registers at the memory pins, and three TopMetal1 shorts left by the router.
+* ``r14_closing_run.rst``: the first closing run from a clean checkout, every timing item met.
+* ``r15_eco_electrical.rst``: the ECO's electrical session on r14's database, and the unrouted short nets.
+* ``r16_closing_run.rst``: the second closing run, stopped by the electrical session's unrouted nets.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
