@@ -50,21 +50,35 @@ close $record
 # Repair slew, capacitance, fanout, setup and hold
 global_route -start_incremental
 
-# Move each cell of the earlier sessions by its width
-# The incremental global route only routes nets that change after -start_incremental, and a net that
-# an earlier session made has no wire, so it would get no route guide and stay open (run r16). A move
-# that stays marks the cell's nets, and the legalization below puts the cell on a free site. Neither
-# reconnecting the pins nor moving the cell there and back does.
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $before_cells [$inst getName]]} {
+# Make the nets of the earlier sessions again
+# The incremental global route only routes nets that change after -start_incremental. A net that an
+# earlier session made has no wire, and it got no route guide however its cells were moved or its pins
+# reconnected (runs r15 and r16), so each is replaced here by a new net on the same pins.
+set remade 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $before_nets [$net getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
-  incr moved
+  set name [$net getName]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
+  incr remade
 }
-puts "ECO: $moved cells from the earlier sessions marked for routing"
+puts "ECO: $remade nets of the earlier sessions made again"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose

@@ -62,6 +62,11 @@ foreach name [lsort -unique $pins] {
     puts "Electrical: $name is driven by a port, left to the port buffer"
     continue
   }
+  if {[$net getSigType] eq "CLOCK" || [regexp {^sg13g2_(slgcp|lgcp)} [[[$driver getInst] getMaster] getName]]
+      || [string match clkbuf* [[$driver getInst] getName]]} {
+    puts "Electrical: $name is a clock net, left to the clock tree"
+    continue
+  }
   dict set drivers [$net getName] $driver
 }
 

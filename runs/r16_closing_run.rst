@@ -40,5 +40,13 @@ leaf (``clkbuf_leaf_2_gclk_core``), which an ECO buffer must not touch. Both go 
 version: skip clock nets, and insert the buffers inside the functional session after
 ``global_route -start_incremental``, as the repair commands do, so that every new net is routed.
 
+On a copy of r16's routed database, replacing the 16 nets by new nets on the same pins after
+``global_route -start_incremental`` routed all 16 (``FIX RESULT: 0 of 16 input nets without wire``).
+``flow/eco.tcl`` now makes every net of the earlier sessions again in that way, and
+``flow/eco_electrical.tcl`` leaves clock nets alone. Both were then run on a copy of r16's ECO start
+(the electrical session found the clock net and skipped it, 15 buffers, and the functional session
+made 43 nets again and reached detailed routing with ``worst slack max 0.06`` and ``min 0.03``), but
+that trial was still routing when this record was written, and no sign-off check has judged it.
+
 Not run on this database: the views, the whole sign-off run and the own checks. Run r14 stays the
 closing run.
