@@ -458,10 +458,11 @@ and hold slack lie within 5 ps of the source constraints'. Note that a
 resolved file fixes one reference pin for every corner, where the source picks
 the pin again at each corner.
 
-A copy of the LEF and of the six Liberty views is to be kept in ``views/``,
-written by ``make views-commit`` from the database that is signed off, and
-every sign-off run will then check that it equals ``build/views``. No copy is
-committed yet, because no database has been signed off.
+A copy of the LEF and of the six Liberty views is kept in ``views/``, written
+by ``make views-commit``. Every sign-off run checks that it equals the views
+that ``make views`` has just built in ``build/views``, so the committed copy is
+that of the database that the run signs off. Take the views from ``views/``
+or rebuild them, and take the GDS, netlist, SPEF and SDC from ``build/views``.
 
 
 Known limits

@@ -81,7 +81,9 @@ foreach net [$block getNets] {
 puts "ECO: $remade nets of the earlier sessions made again"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Repair setup to 0.1 ns, because the routing that follows took up to 0.13 ns from a path that the
+# extraction had passed at +0.10 ns (run r17).
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

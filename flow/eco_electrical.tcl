@@ -14,7 +14,12 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
-# List the pins over a limit
+# List the pins within the flow's slew margin of the limit
+# The routing of the ECO itself moves a slew by a few percent, and a weak gate at 98% of the limit
+# went over it after routing (run r17). The listing therefore uses the margin that the flow's
+# repair works to, which is below Liberty's limit, so no limit is loosened.
+set slew_limit [expr {(1.0 - $::env(SLEW_MARGIN) / 100.0) * 2.5074}]
+set_max_transition $slew_limit [current_design]
 set listing $::env(RESULTS_DIR)/6_eco_electrical.rpt
 report_check_types -max_slew -max_capacitance -violators > $listing
 set pins {}

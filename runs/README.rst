@@ -138,6 +138,15 @@ estimate marks as overflowed.
      - 0 (global route)
      - 0 router, 16 open nets
      - not read
+   * - r17 ECO trials, A and B
+     - 5a55ad5 and the next, on r16's database
+     - routed ECO, timing and routing checks
+     - A -0.027, B +0.179
+     - A -0.046, B 0
+     - A +0.034, B +0.031
+     - not read
+     - 0 router, 0 open nets
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -174,4 +183,5 @@ Records
 * ``r14_closing_run.rst``: the first closing run from a clean checkout, every timing item met.
 * ``r15_eco_electrical.rst``: the ECO's electrical session on r14's database, and the unrouted short nets.
 * ``r16_closing_run.rst``: the second closing run, stopped by the electrical session's unrouted nets.
+* ``r17_eco_trials.rst``: two ECO trials on r16's database, and the slew and setup margins of the ECO.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -76,3 +76,14 @@ reason = "FIFO words, read only behind the synchronized Gray write pointer"
 scheme = "qualified"
 from = ["u_link.u_config.cfg_*"]
 reason = "run settings, frozen in the link domain while a run is active and taken behind the synchronized run toggle"
+
+# Committed views
+# views/ holds copies of the LEF and the six Liberty views that make views writes, renewed by
+# make views-commit.
+[[rebuilt]]
+committed = "views/vostok_dcv.lef"
+built = "build/views/vostok_dcv.lef"
+
+[[rebuilt]]
+committed = "views/vostok_dcv_*.lib"
+built = "build/views/vostok_dcv_*.lib"
