@@ -246,12 +246,14 @@ pictures:
 
 # Whole sign-off from a clean checkout
 # The sign-off run comes first, because the current density check reads its supply analysis.
-# RECORD=--record writes runs/signoff.csv from this run instead of comparing with it.
+# RECORD=--record writes runs/signoff.csv from this run instead of comparing with it. RELEASE=--release
+# applies the release bars, under which nothing may be open and the figures must match the record.
 RECORD ?=
+RELEASE ?=
 # The own checks run after a failed sign-off run too, and the target fails if either failed.
 signoff: eco views
 	@status=0; \
-	$(SIGNOFF) $(RECORD) || status=1; \
+	$(SIGNOFF) $(RECORD) $(RELEASE) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -266,10 +266,18 @@ does.
 
 Two limits bind the reset controller:
 
-* Assert ``rst_link_n`` while ``lnk_tx_ready`` is low, or while ``clk_link``
-  is stopped, or at least away from the rising edge of ``clk_link``. A link
-  reset inside the setup window of an edge at which the host takes a word can
-  leave the word both sent and offered again, or taken by neither side.
+* ``lnk_tx_valid`` takes ``rst_link_n`` through its assertion synchronizer,
+  so it stays high for two rising edges of ``clk_link`` after the assertion,
+  three if the assertion falls inside a setup window. A word taken at those
+  edges is taken exactly once and is not offered again. If your receiver is
+  reset together with the block's link domain, hold ``lnk_tx_ready`` low from
+  the assertion, or that word is lost to it. The cycle-by-cycle behaviour is in
+  the Vostok-DCV interface specification, section Host link, Handshake.
+* Assert ``rst_link_n`` while ``clk_link`` runs, or with ``stop_req_link`` low
+  and the clock restarted. A link reset opens the link clock gate
+  asynchronously, and an assertion next to the gate's latch closing can pass
+  a short clock pulse to the transmit register and the framer, which the link
+  reset keeps.
 * The link run control sees the core, acquisition and gate resets through
   synchronizers on the gated link clock. Hold such a reset until ``clk_link``
   has run for the minimum length, counted in running link cycles. A reset
