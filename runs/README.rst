@@ -147,6 +147,15 @@ estimate marks as overflowed.
      - not read
      - 0 router, 0 open nets
      - not read
+   * - r18 third closing run
+     - cce10b4, clean clone
+     - whole sign-off, own checks; FAIL on rebuilt only
+     - +0.179
+     - 0
+     - +0.031
+     - 0 (global route)
+     - 0
+     - 1.029 mm2
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -184,4 +193,5 @@ Records
 * ``r15_eco_electrical.rst``: the ECO's electrical session on r14's database, and the unrouted short nets.
 * ``r16_closing_run.rst``: the second closing run, stopped by the electrical session's unrouted nets.
 * ``r17_eco_trials.rst``: two ECO trials on r16's database, and the slew and setup margins of the ECO.
+* ``r18_closing_run.rst``: the third closing run, every check but the order of three Liberty views.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
