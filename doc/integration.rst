@@ -12,8 +12,8 @@ need to place, power, clock, reset, test and time the block on the chip. The
 function, the ports and the packets are in the Vostok-DCV specification and
 the Vostok-DCV interface specification.
 
-The block is not signed off. Read section Known limits before you commit to
-the figures below.
+The block is signed off at release 1.0 (run r19, commit 62af31c). Read
+section Known limits before you plan around the figures below.
 
 
 Outline and pins
@@ -108,11 +108,11 @@ writes from the routed database.
    * - Figure
      - Value
    * - Static IR drop, worst rail
-     - 0.179% of the supply (2.15 mV), limit 3% (run r08)
+     - 0.138% of the supply (1.66 mV), limit 3% (run r19)
    * - Power at the typical corner, workload run
-     - 79.3 mW, of which 44.0 mW in the clock trees (run r08)
+     - 79.4 mW, of which 44.1 mW in the clock trees (run r19)
    * - Current density in straps and vias
-     - worst 25.1% of the technology's DC limit (run r08)
+     - worst 25.7% of the technology's DC limit (run r19)
 
 The drop is the block's own, from the TopMetal1 pins to the cells. The drop
 of the chip's grid up to the TopMetal2 straps adds to it, so the 3% must be
@@ -139,27 +139,27 @@ its root itself.
      - Period
      - Domain
      - Stopped by the chip
-     - Insertion delay, skew (r08)
+     - Insertion delay, skew (r19)
    * - ``clk_core``
      - 8.510 ns (117.5 MHz)
      - frame store, deconvolver, memories
      - between acquisition runs, while ``core_busy`` is low
-     - 2.569 ns, 0.405 ns
+     - 2.622 ns, 0.445 ns
    * - ``clk_acq``
      - 12.5 ns (80 MHz)
      - ingest
      - when the front end sleeps
-     - 1.418 ns, 0.191 ns
+     - 1.436 ns, 0.177 ns
    * - ``clk_gate``
      - 25.0 ns (40 MHz)
      - gate sequencer
      - with the ion source
-     - 1.202 ns, 0.072 ns
+     - 1.185 ns, 0.056 ns
    * - ``clk_link``
      - 20.0 ns (50 MHz)
      - configuration, run control, status, host link
      - when the link sleeps
-     - 1.717 ns, 0.262 ns
+     - 1.688 ns, 0.252 ns
 
 Insertion delay and skew are extracted values at the slow corner, within the
 specification's limits of 2.7 ns and 0.6 ns. In shift mode the tester drives
@@ -264,7 +264,7 @@ and ingest words are ignored during an acquisition reset. The full effect of
 each reset is in the Vostok-DCV specification, section What each reset alone
 does.
 
-Two limits bind the reset controller:
+Three limits bind the reset controller:
 
 * ``lnk_tx_valid`` takes ``rst_link_n`` through its assertion synchronizer,
   so it stays high for two rising edges of ``clk_link`` after the assertion,
@@ -476,8 +476,8 @@ or rebuild them, and take the GDS, netlist, SPEF and SDC from ``build/views``.
 Known limits
 ============
 
-These come from the Vostok-DCV specification, section Known limits, and from
-the open sign-off items of run r08. Plan around them.
+These come from the Vostok-DCV specification, section Known limits. Plan
+around them.
 
 .. list-table::
    :header-rows: 1
@@ -485,31 +485,21 @@ the open sign-off items of run r08. Plan around them.
 
    * - Limit
      - What to do
-   * - Not signed off
-     - The last whole sign-off run (r08) failed on electrical limits and on
-       one shift-mode hold path. The README's target table has the figures.
-   * - Slew and capacitance
-     - 19 pins are over their slew limit and 14 SRAM outputs over 64 fF in
-       the frame store, at the slow corner. Timing is met with them, but
-       the delays of those paths lie outside the cells' characterized range.
-   * - Unbuffered test inputs
-     - ``scan_in[7:0]``, ``scan_en`` and ``test_mode`` drive logic straight
-       from the pin. Drive them with a buffer of your own next to the pin.
-   * - Shift hold on ``scan_in[0]``
-     - Hold in shift mode misses by 0.034 ns at the fast corner (0.010 ns at
-       typical). Delay ``scan_in[0]`` on your side by at least that much.
    * - Link reset on a taken word
-     - See section Resets. The crossing reset check reports the transmit
-       register ``full_q`` for this race.
+     - See section Resets. A word taken at the two or three edges after
+       ``rst_link_n`` falls is not offered again.
+   * - Link reset while ``clk_link`` is held
+     - See section Resets.
    * - Domain reset while ``clk_link`` is held
      - See section Resets.
    * - Reset order at the crossing write stages
      - A beat torn by a domain reset is cancelled only if the raw reset
        reaches the crossing's assertion synchronizer no later than the
        domain's clears reach its first write stage. Both paths are inside
-       the block and start at the same pin, so this needs nothing from you,
-       but no constraint bounds it yet beyond the 8.51 ns on every reset
-       input.
+       the block and start at the same pin, so this needs nothing from you.
+       The constraints bound the first at 0.30 ns, and the own check
+       ``check-reset-order`` times the order at both corners (margin
+       +0.196 ns on ``rst_acq_n`` at the fast corner, run r19).
    * - ``core_busy`` after an acquisition stop
      - See section The core rule.
    * - Source SDC needs the sign-off command
@@ -519,22 +509,19 @@ the open sign-off items of run r08. Plan around them.
        domain's mean arrival. Read the resolved files from ``build/views``
        instead.
    * - IR drop and the chip grid
-     - The 0.179% holds only for TopMetal2 straps at 150 um. See section
+     - The 0.138% holds only for TopMetal2 straps at 150 um. See section
        Supply.
 
 
 What was not checked
 ====================
 
-* ``make views`` has been run only on the database of run r08, and the
-  Liberty models have not been compared with the sign-off command's timing of
-  the block.
+* The Liberty views have not been compared with the sign-off command's timing
+  of the block. Only the resolved SDC files are timed against their source,
+  and the committed views against the rebuilt ones.
 * The LEF has not been checked against the GDS by a chip-level placer or
   router.
 * No timing was done at chip level, and the budgets above were not checked
   against your clock tree.
 * The IR drop was computed only with the 150 um TopMetal2 straps described in
   section Supply, and not with the chip's own grid or its drop.
-* The order of the reset nets at the crossing write stages, given in Known
-  limits, is not shown by any simulation or timing check.
-* Behaviour with a supply off, and any leakage figure, were not checked.

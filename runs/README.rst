@@ -156,6 +156,15 @@ estimate marks as overflowed.
      - 0 (global route)
      - 0
      - 1.029 mm2
+   * - r19 release 1.0
+     - 62af31c, clean clone
+     - whole sign-off under --release, own checks; SIGNOFF PASS
+     - +0.179
+     - 0
+     - +0.031
+     - 0 (global route)
+     - 0
+     - 1.029 mm2
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -194,4 +203,5 @@ Records
 * ``r16_closing_run.rst``: the second closing run, stopped by the electrical session's unrouted nets.
 * ``r17_eco_trials.rst``: two ECO trials on r16's database, and the slew and setup margins of the ECO.
 * ``r18_closing_run.rst``: the third closing run, every check but the order of three Liberty views.
+* ``r19_release_run.rst``: release 1.0, SIGNOFF PASS under the release bars, against the README's table.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
