@@ -4,6 +4,8 @@ module cdc_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 4
 ) (
+  input  logic             test_mode,
+
   input  logic             wr_clk,
   input  logic             wr_por_n,
   input  logic             wr_cancel_n,
@@ -70,13 +72,27 @@ module cdc_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_por_n) begin
-    if (!wr_por_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  // Clock each entry only when it is written
+  // Each gate also opens in reset, because simulation takes a clear that is low from time zero only on an edge.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic write_entry;
+    logic entry_clk;
+
+    assign write_entry = write & (wr_bin[ADDR-1:0] == ADDR'(entry));
+
+    clock_gate u_cg_entry (
+      .clk        (wr_clk),
+      .enable     (write_entry | !wr_por_n),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge wr_por_n) begin
+      if (!wr_por_n) begin
         storage[entry] <= '0;
+      end else if (write_entry) begin
+        storage[entry] <= data_stage2;
       end
-    end else if (write) begin
-      storage[wr_bin[ADDR-1:0]] <= data_stage2;
     end
   end
 

@@ -5,6 +5,7 @@ module core_ctrl
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
 
   input  logic                          run_level,
   output logic                          in_run,
@@ -60,6 +61,11 @@ module core_ctrl
   logic                           run_start;
   logic                           starting;
   logic                           start_done;
+  logic                           pattern_clk;
+  logic                           settings_clk;
+  logic                           drop_load;
+  logic                           drop_clk;
+  logic                           event_clk;
 
   logic                           restart_pending;
   logic                           run_end_pending;
@@ -113,9 +119,32 @@ module core_ctrl
   assign flush = starting;
 
   // Capture the configuration at the run start
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The settings hold for the whole run, so their clocks pass only the capturing edge. Each gate also opens
+  // in reset, because simulation takes a clear that is low from time zero only on an edge.
+  clock_gate u_cg_pattern (
+    .clk        (clk),
+    .enable     (start_done | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (pattern_clk)
+  );
+
+  clock_gate u_cg_settings (
+    .clk        (clk),
+    .enable     (start_done | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (settings_clk)
+  );
+
+  always_ff @(posedge pattern_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_pattern <= '0;
+    end else if (start_done) begin
+      cfg_pattern <= held_pattern;
+    end
+  end
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_extractions <= '0;
       cfg_ceiling <= RESET_CEILING;
       cfg_iterations <= RESET_ITERATIONS;
@@ -124,7 +153,6 @@ module core_ctrl
         cfg_shift[channel] <= '0;
       end
     end else if (start_done) begin
-      cfg_pattern <= held_pattern;
       cfg_extractions <= held_extractions;
       cfg_weight <= held_weight;
       cfg_shift <= held_shift;
@@ -227,7 +255,16 @@ module core_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign drop_load = take_drop | drop_valid;
+
+  clock_gate u_cg_drop (
+    .clk        (clk),
+    .enable     (drop_load | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_pending <= 1'b0;
       drop_total <= '0;
@@ -254,12 +291,25 @@ module core_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      event_word <= '0;
     end else if (event_load) begin
       event_valid <= 1'b1;
-      event_word <= event_next;
     end else if (event_send) begin
       event_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_cg_event (
+    .clk        (clk),
+    .enable     (event_load | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_word <= '0;
+    end else if (event_load) begin
+      event_word <= event_next;
     end
   end
 

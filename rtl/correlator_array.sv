@@ -5,6 +5,7 @@ module correlator_array
 (
   input  logic             clk,
   input  logic [LANE_GROUPS-1:0] rst_n,
+  input  logic             test_mode,
 
   // Source word and tags from the read pipeline
   input  logic [31:0]      source_a,
@@ -62,6 +63,7 @@ module correlator_array
         correlator_lane u_lane (
           .clk          (clk),
           .rst_n        (rst_n[g]),
+          .test_mode    (test_mode),
           .word_valid   (word_valid),
           .word_first   (word_first),
           .pattern_bit  (pattern_taps[g * 8 + k]),

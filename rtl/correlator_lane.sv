@@ -3,6 +3,7 @@
 module correlator_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Broadcast word and its tags, one stage ahead of the accumulators
   input  logic        word_valid,
@@ -28,6 +29,8 @@ module correlator_lane (
   logic [31:0] addend_b;
   logic [31:0] base_a;
   logic [31:0] base_b;
+  logic        shadow_enable;
+  logic        shadow_clk;
 
   // Register pattern bit and sweep start. Every lane keeps its own clear flop, so that its fanout
   // stays inside the lane.
@@ -54,7 +57,16 @@ module correlator_lane (
   end
 
   // Hold the finished sweep while the next one accumulates
-  always_ff @(posedge clk) begin
+  assign shadow_enable = shadow_load | shadow_shift;
+
+  clock_gate u_cg_shadow (
+    .clk        (clk),
+    .enable     (shadow_enable),
+    .test_enable(test_mode),
+    .gclk       (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (shadow_load) begin
       shadow_a <= accumulator_a;
       shadow_b <= accumulator_b;

@@ -5,6 +5,7 @@ module deconvolver
 (
   input  logic                      clk,
   input  logic [LANE_GROUPS:0]      rst_n,
+  input  logic                      test_mode,
 
   // Configuration, held while busy
   input  logic [BINS-1:0]           cfg_pattern,
@@ -235,6 +236,7 @@ module deconvolver
   correlator_array u_array (
     .clk          (clk),
     .rst_n        (rst_n[LANE_GROUPS:1]),
+    .test_mode    (test_mode),
     .source_a     (source_a),
     .source_b     (source_b),
     .word_valid   (word_valid),
@@ -292,6 +294,7 @@ module deconvolver
   ) u_update (
     .clk                    (clk),
     .rst_n                  (rst_n[0]),
+    .test_mode              (test_mode),
     .cfg_weight             (cfg_weight),
     .cfg_shift              (cfg_shift),
     .cfg_ceiling            (cfg_ceiling),
@@ -347,6 +350,7 @@ module deconvolver
   ) u_queue (
     .clk         (clk),
     .rst_n       (rst_n[0]),
+    .test_mode   (test_mode),
     .push        (push),
     .push_first  (push_first),
     .push_last   (push_last),

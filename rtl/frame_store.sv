@@ -5,6 +5,7 @@ module frame_store
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   input  logic                       in_run,
   input  logic                       flush,
@@ -63,6 +64,9 @@ module frame_store
   logic [DROP_WIDTH-1:0] beat_drops;
   logic                  beat_limit;
   logic                  beat_dropped;
+  logic                  beat_load;
+  logic                  beat_clk;
+  logic                  y_data_clk;
 
   logic [7:0]            bin;
   logic [3:0]            slot;
@@ -112,11 +116,22 @@ module frame_store
   end
 
   // Hold the popped beat
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each gate of this unit also opens in reset, because simulation takes a clear that is low from time zero
+  // only on an edge.
+  assign beat_load = ext_pop & !flush;
+
+  clock_gate u_cg_beat (
+    .clk        (clk),
+    .enable     (beat_load | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
       beat_drops <= '0;
-    end else if (ext_pop && !flush) begin
+    end else if (beat_load) begin
       beat_data <= ext_data[127:0];
       beat_drops <= ext_data[EXT_WIDTH-1:128];
     end
@@ -354,6 +369,7 @@ module frame_store
     logic [31:0] channel_low;
     logic [31:0] channel_high;
     logic [63:0] write_word;
+    logic        wdata_clk;
 
     // Form the write word
     // The first extraction of a bin writes it, later ones add to the value read back.
@@ -378,7 +394,6 @@ module frame_store
         ram_wen[pair] <= 1'b0;
         ram_ren[pair] <= 1'b0;
         ram_addr[pair] <= '0;
-        ram_wdata[pair] <= '0;
       end else begin
         ram_men[pair] <= ingest_access | y_select[pair];
         ram_wen[pair] <= ingest_write;
@@ -388,9 +403,21 @@ module frame_store
         end else if (y_select[pair]) begin
           ram_addr[pair] <= {read_buffer, y_bin};
         end
-        if (ingest_write) begin
-          ram_wdata[pair] <= write_word;
-        end
+      end
+    end
+
+    clock_gate u_cg_wdata (
+      .clk        (clk),
+      .enable     (ingest_write | !rst_n),
+      .test_enable(test_mode),
+      .gclk       (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ram_wdata[pair] <= '0;
+      end else if (ingest_write) begin
+        ram_wdata[pair] <= write_word;
       end
     end
   end
@@ -402,14 +429,25 @@ module frame_store
       y_stage_valid <= '0;
       y_stage_pair <= '0;
       y_valid <= 1'b0;
-      y_data <= '0;
     end else begin
       y_stage_valid <= {y_stage_valid[1:0], y_gnt};
       y_stage_pair <= {y_stage_pair[1:0], y_pair};
       y_valid <= y_stage_valid[2];
-      if (y_stage_valid[2]) begin
-        y_data <= ram_rdata[y_stage_pair[2]];
-      end
+    end
+  end
+
+  clock_gate u_cg_y_data (
+    .clk        (clk),
+    .enable     (y_stage_valid[2] | !rst_n),
+    .test_enable(test_mode),
+    .gclk       (y_data_clk)
+  );
+
+  always_ff @(posedge y_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_data <= '0;
+    end else if (y_stage_valid[2]) begin
+      y_data <= ram_rdata[y_stage_pair[2]];
     end
   end
 

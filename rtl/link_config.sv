@@ -5,6 +5,7 @@ module link_config
 (
   input  logic                      clk,
   input  logic                      por_n,
+  input  logic                      test_mode,
 
   // Whole packets from the parser
   input  logic                      commit_valid,
@@ -111,6 +112,12 @@ module link_config
   logic [30:0]               event_count;
   logic [30:0]               event_increment;
   logic [30:0]               event_sum;
+  logic                      pattern_shift;
+  logic                      sequence_clk;
+  logic                      timing_clk;
+  logic                      weight_clk;
+  logic                      ceiling_clk;
+  logic                      pattern_clk;
 
   function automatic logic [30:0] saturating_add(input logic [30:0] count, input logic [30:0] increment);
     logic [31:0] sum;
@@ -145,35 +152,79 @@ module link_config
   assign channel = commit_operand[26:24];
 
   // Store committed settings
-  always_ff @(posedge clk or negedge por_n) begin
+  // Each setting is clocked only by the commit that writes it. Each gate also opens in reset, because
+  // simulation takes a clear that is low from time zero only on an edge.
+  clock_gate u_cg_sequence (
+    .clk        (clk),
+    .enable     (write_pattern | !por_n),
+    .test_enable(test_mode),
+    .gclk       (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge por_n) begin
     if (!por_n) begin
       sequence_q <= '0;
+    end else if (write_pattern) begin
+      sequence_q <= commit_payload;
+    end
+  end
+
+  clock_gate u_cg_timing (
+    .clk        (clk),
+    .enable     (write_timing | !por_n),
+    .test_enable(test_mode),
+    .gclk       (timing_clk)
+  );
+
+  always_ff @(posedge timing_clk or negedge por_n) begin
+    if (!por_n) begin
       bin_width_q <= RESET_BIN_WIDTH;
       epb_q <= 4'd0;
       stretch_q <= 4'd0;
+    end else if (write_timing) begin
+      bin_width_q <= commit_operand[15:0];
+      epb_q <= commit_operand[19:16];
+      stretch_q <= commit_operand[23:20];
+    end
+  end
+
+  clock_gate u_cg_weight (
+    .clk        (clk),
+    .enable     (write_weight | !por_n),
+    .test_enable(test_mode),
+    .gclk       (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge por_n) begin
+    if (!por_n) begin
       weight_q <= {CHANNELS{16'd1}};
       shift_q <= '0;
+    end else if (write_weight) begin
+      weight_q[channel] <= commit_operand[15:0];
+      shift_q[channel] <= commit_operand[20:16];
+    end
+  end
+
+  clock_gate u_cg_ceiling (
+    .clk        (clk),
+    .enable     (write_ceiling | !por_n),
+    .test_enable(test_mode),
+    .gclk       (ceiling_clk)
+  );
+
+  always_ff @(posedge ceiling_clk or negedge por_n) begin
+    if (!por_n) begin
       ceiling_q <= RESET_CEILING;
+    end else if (write_ceiling) begin
+      ceiling_q <= commit_payload[30:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
       iterations_q <= RESET_ITERATIONS;
-    end else begin
-      if (write_pattern) begin
-        sequence_q <= commit_payload;
-      end
-      if (write_timing) begin
-        bin_width_q <= commit_operand[15:0];
-        epb_q <= commit_operand[19:16];
-        stretch_q <= commit_operand[23:20];
-      end
-      if (write_weight) begin
-        weight_q[channel] <= commit_operand[15:0];
-        shift_q[channel] <= commit_operand[20:16];
-      end
-      if (write_ceiling) begin
-        ceiling_q <= commit_payload[30:0];
-      end
-      if (write_iterations) begin
-        iterations_q <= commit_operand[3:0];
-      end
+    end else if (write_iterations) begin
+      iterations_q <= commit_operand[3:0];
     end
   end
 
@@ -185,7 +236,6 @@ module link_config
 
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
-      pattern_q <= '0;
       expanding_q <= 1'b0;
       warming_q <= 1'b0;
       element_q <= 6'd0;
@@ -204,9 +254,6 @@ module link_config
       end else if (remaining_q != 5'd0) begin
         remaining_q <= remaining_q - 5'd1;
       end
-      if (!warming_q) begin
-        pattern_q <= {bin_open, pattern_q[BINS-1:1]};
-      end
       if (quarter_q == 2'd3) begin
         if (element_q == 6'(ELEMENTS - 1)) begin
           element_q <= 6'd0;
@@ -216,6 +263,24 @@ module link_config
           element_q <= element_q + 6'd1;
         end
       end
+    end
+  end
+
+  // Shift the pattern in, one bin a cycle after the warm-up
+  assign pattern_shift = !(write_pattern | write_timing) & expanding_q & !warming_q;
+
+  clock_gate u_cg_pattern (
+    .clk        (clk),
+    .enable     (pattern_shift | !por_n),
+    .test_enable(test_mode),
+    .gclk       (pattern_clk)
+  );
+
+  always_ff @(posedge pattern_clk or negedge por_n) begin
+    if (!por_n) begin
+      pattern_q <= '0;
+    end else if (pattern_shift) begin
+      pattern_q <= {bin_open, pattern_q[BINS-1:1]};
     end
   end
 

@@ -5,6 +5,7 @@ module link_rx_parser
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        rst_assert_n,
   input  logic        clk_en,
 
@@ -49,6 +50,13 @@ module link_rx_parser
   logic [3:0]  commit_opcode_q;
   logic [26:0] commit_operand_q;
   logic [1:0]  commit_errors_q;
+
+  logic        take_low;
+  logic        take_high;
+  logic        header_clk;
+  logic        low_clk;
+  logic        high_clk;
+  logic        commit_clk;
 
   // Decode the accepted word
   assign accept = lnk_rx_valid & ready_q;
@@ -99,17 +107,50 @@ module link_rx_parser
   // These and the commit stage below have no asynchronous clear. A word torn by
   // the link reset assertion is held here and cancelled by rst_assert_n before
   // the configuration takes it, as in the crossing write stages.
-  always_ff @(posedge clk) begin
+  assign take_low = take_payload & (index_q == 2'd0);
+  assign take_high = take_payload & (index_q == 2'd1);
+
+  clock_gate u_cg_header (
+    .clk        (clk),
+    .enable     (take_header),
+    .test_enable(test_mode),
+    .gclk       (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (take_header) begin
       opcode_q <= opcode;
       operand_q <= lnk_rx_data[26:0];
     end
-    if (take_payload & (index_q == 2'd0)) begin
+  end
+
+  clock_gate u_cg_payload_low (
+    .clk        (clk),
+    .enable     (take_low),
+    .test_enable(test_mode),
+    .gclk       (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (take_low) begin
       payload_q[30:0] <= lnk_rx_data[30:0];
     end
-    if (take_payload & (index_q == 2'd1)) begin
+  end
+
+  clock_gate u_cg_payload_high (
+    .clk        (clk),
+    .enable     (take_high),
+    .test_enable(test_mode),
+    .gclk       (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (take_high) begin
       payload_q[61:31] <= lnk_rx_data[30:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (take_payload & (index_q == 2'd2)) begin
       payload_q[62] <= lnk_rx_data[0];
     end
@@ -123,6 +164,16 @@ module link_rx_parser
   always_ff @(posedge clk) begin
     commit_q <= complete_q & rst_assert_n;
     commit_errors_q <= rst_assert_n ? errors_q : 2'd0;
+  end
+
+  clock_gate u_cg_commit (
+    .clk        (clk),
+    .enable     (complete_q),
+    .test_enable(test_mode),
+    .gclk       (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
     if (complete_q) begin
       commit_opcode_q <= opcode_q;
       commit_operand_q <= operand_q;

@@ -5,6 +5,7 @@ module link_top
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      rst_assert_n,
   input  logic                      por_n,
   input  logic                      clk_en,
@@ -64,6 +65,7 @@ module link_top
   link_rx_parser u_rx_parser (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .rst_assert_n  (rst_assert_n),
     .clk_en        (clk_en),
     .lnk_rx_data   (lnk_rx_data),
@@ -79,6 +81,7 @@ module link_top
   link_config u_config (
     .clk           (clk),
     .por_n         (por_n),
+    .test_mode     (test_mode),
     .commit_valid  (commit_valid),
     .commit_opcode (commit_opcode),
     .commit_operand(commit_operand),

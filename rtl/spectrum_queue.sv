@@ -5,6 +5,7 @@ module spectrum_queue #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_mode,
 
   input  logic                       push,
   input  logic                       push_first,
@@ -33,10 +34,24 @@ module spectrum_queue #(
 
   logic pop;
 
-  // Store a word
-  always_ff @(posedge clk) begin
-    if (push) begin
-      word[write_pointer_q] <= push_word;
+  // Store a word, on a clock of each entry's own
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic write_entry;
+    logic entry_clk;
+
+    assign write_entry = push & (write_pointer_q == POINTER_WIDTH'(entry));
+
+    clock_gate u_cg_entry (
+      .clk        (clk),
+      .enable     (write_entry),
+      .test_enable(test_mode),
+      .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (write_entry) begin
+        word[entry] <= push_word;
+      end
     end
   end
 

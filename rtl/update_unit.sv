@@ -7,6 +7,7 @@ module update_unit
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,
 
   input  logic [CHANNELS-1:0][15:0]        cfg_weight,
   input  logic [CHANNELS-1:0][4:0]         cfg_shift,
@@ -99,6 +100,8 @@ module update_unit
   logic signed [47:0]               product;
   logic signed [48:0]               old;
   logic [31:0]                      header_word;
+  logic                             weights_clk;
+  logic                             correlation_clk;
 
   // Take a correlation sweep once the previous one has left the pipeline
   assign drain_start = ~active_q & ~(|valid_q) & shadow_full & shadow_correlation;
@@ -169,7 +172,14 @@ module update_unit
   end
 
   // Select the pair's weights and shifts
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_weights (
+    .clk        (clk),
+    .enable     (drain_start),
+    .test_enable(test_mode),
+    .gclk       (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk) begin
     if (drain_start) begin
       weight_a_q <= cfg_weight[{shadow_pair, 1'b0}];
       weight_b_q <= cfg_weight[{shadow_pair, 1'b1}];
@@ -196,10 +206,20 @@ module update_unit
   end
 
   // Stage 0, take the correlations from lane 0, channel B one cycle later
-  always_ff @(posedge clk) begin
+  clock_gate u_cg_correlation (
+    .clk        (clk),
+    .enable     (issue_a),
+    .test_enable(test_mode),
+    .gclk       (correlation_clk)
+  );
+
+  always_ff @(posedge correlation_clk) begin
     if (issue_a) begin
       correlation_b_q <= shadow_b;
     end
+  end
+
+  always_ff @(posedge clk) begin
     operand_q <= issue_b ? correlation_b_q : shadow_a;
     weight_q <= issue_b ? weight_b_q : weight_a_q;
   end

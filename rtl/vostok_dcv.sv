@@ -442,6 +442,7 @@ module vostok_dcv
   link_top u_link (
     .clk           (gclk_link),
     .rst_n         (rst_link_sync_n),
+    .test_mode     (test_mode),
     .rst_assert_n  (link_assert_n),
     .por_n         (por_link_n),
     .clk_en        (clk_en_link),
@@ -493,6 +494,7 @@ module vostok_dcv
   ingest_packer u_ingest_packer (
     .clk        (gclk_acq),
     .rst_n      (rst_acq_sync_n),
+    .test_mode  (test_mode),
     .run_level  (run_acq_sync),
     .was_stopped(acq_was_stopped),
     .in_run     (acq_in_run),
@@ -509,6 +511,7 @@ module vostok_dcv
     .WIDTH(EXT_WIDTH),
     .DEPTH(4)
   ) u_ext_fifo (
+    .test_mode  (test_mode),
     .wr_clk     (gclk_acq),
     .wr_por_n   (por_acq_n),
     .wr_cancel_n(acq_assert_n),
@@ -528,6 +531,7 @@ module vostok_dcv
     .WIDTH(TX_WIDTH),
     .DEPTH(16)
   ) u_tx_fifo (
+    .test_mode  (test_mode),
     .wr_clk     (gclk_core),
     .wr_por_n   (por_core_n),
     .wr_cancel_n(core_assert_n),
@@ -546,6 +550,7 @@ module vostok_dcv
   core_ctrl u_core_ctrl (
     .clk               (gclk_core),
     .rst_n             (rst_core_n_rep[0]),
+    .test_mode         (test_mode),
     .run_level         (run_core_sync),
     .in_run            (core_in_run),
     .core_active       (core_active),
@@ -588,6 +593,7 @@ module vostok_dcv
   frame_store u_frame_store (
     .clk               (gclk_core),
     .rst_n             (rst_core_n_rep[0]),
+    .test_mode         (test_mode),
     .in_run            (core_in_run),
     .flush             (flush),
     .cfg_extractions   (cfg_extractions),
@@ -626,6 +632,7 @@ module vostok_dcv
   deconvolver u_deconvolver (
     .clk             (gclk_core),
     .rst_n           (rst_core_n_rep[CORE_RESETS-1:1]),
+    .test_mode       (test_mode),
     .cfg_pattern     (cfg_pattern),
     .cfg_weight      (cfg_weight),
     .cfg_shift       (cfg_shift),

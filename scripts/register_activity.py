@@ -358,6 +358,12 @@ def read_counts(text):
     return clocks, slices
 
 
+def gate_summary(gates):
+    """Gate instances with generate indices folded, and their count."""
+    names = sorted({GENERATE_INDEX.sub("[*]", gate.rsplit(".u_cell", 1)[0]) for gate in gates})
+    return f"{', '.join(names)} ({len(gates)})" if gates else "-"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Load-enable duty of every register bank on a bench run")
     parser.add_argument("--test", default="workload", help="bench run, as its +test= name")
@@ -443,7 +449,7 @@ def main():
     print(f"{'bank':58} {'domain':9} {'flops':>5} {'duty':>7} {'basis':7} {'held flop-MHz':>13} "
           f"{'uW':>6}  gated by")
     for row in rows[:args.rows]:
-        gated = ", ".join(row["gates"]) if row["gates"] else "-"
+        gated = gate_summary(row["gates"])
         print(f"{row['bank']:58} {row['domain']:9} {row['flops']:5d} {100 * row['duty']:6.2f}% {row['basis']:7} "
               f"{row['held']:13.0f} {row['saving_uw']:6.1f}  {gated}")
     print(f"{len(rows)} banks, {total} flip-flops; clock-pin energy {edge_energy * 1e3:.1f} fJ an edge "
