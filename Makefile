@@ -12,7 +12,8 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
         check-floorplan early eco views views-sdc views-sdc-planted views-commit ci signoff clean \
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
-        check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted
+        check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted \
+        register-activity register-activity-planted
 
 all: place
 
@@ -34,6 +35,14 @@ stops-regression:
 stops-regression-planted:
 	python3 scripts/stops_regression.py --seeds 4 --jobs $(THREADS) --build build/stops_regression_planted \
 	  --case tests/cases/stops_full_flag.sed --case-file rtl/cdc_fifo.sv; test $$? -eq 1
+
+# Load-enable duty of every register bank on the workload run, which ranks the banks for clock gating
+register-activity:
+	python3 scripts/register_activity.py --build build/register_activity
+
+register-activity-planted:
+	python3 scripts/register_activity.py --build build/register_activity_planted \
+	  --case tests/cases/register_activity_wrong_enable.txt; test $$? -eq 1
 
 # Flow stages
 synth:

@@ -75,8 +75,9 @@ module cdc_fifo #(
   // Clock each entry only when it is written
   // Each gate also opens in reset, because simulation takes a clear that is low from time zero only on an edge.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic write_entry;
-    logic entry_clk;
+    logic             write_entry;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     assign write_entry = write & (wr_bin[ADDR-1:0] == ADDR'(entry));
 
@@ -89,11 +90,13 @@ module cdc_fifo #(
 
     always_ff @(posedge entry_clk or negedge wr_por_n) begin
       if (!wr_por_n) begin
-        storage[entry] <= '0;
+        word <= '0;
       end else if (write_entry) begin
-        storage[entry] <= data_stage2;
+        word <= data_stage2;
       end
     end
+
+    assign storage[entry] = word;
   end
 
   // Synchronize the read pointer

@@ -370,6 +370,7 @@ module frame_store
     logic [31:0] channel_high;
     logic [63:0] write_word;
     logic        wdata_clk;
+    logic [63:0] wdata;
 
     // Form the write word
     // The first extraction of a bin writes it, later ones add to the value read back.
@@ -415,11 +416,13 @@ module frame_store
 
     always_ff @(posedge wdata_clk or negedge rst_n) begin
       if (!rst_n) begin
-        ram_wdata[pair] <= '0;
+        wdata <= '0;
       end else if (ingest_write) begin
-        ram_wdata[pair] <= write_word;
+        wdata <= write_word;
       end
     end
+
+    assign ram_wdata[pair] = wdata;
   end
 
   // Return y in request order

@@ -77,8 +77,9 @@ module ingest_packer
   // Capture each word on a clock of its own
   // Each gate also opens in reset, because simulation takes a clear that is low from time zero only on an edge.
   for (genvar index = 0; index < 3; index++) begin : g_word
-    logic take_word;
-    logic word_clk;
+    logic        take_word;
+    logic        word_clk;
+    logic [31:0] word;
 
     assign take_word = accept & (word_index == 2'(index));
 
@@ -91,11 +92,13 @@ module ingest_packer
 
     always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
-        words[32*index+:32] <= '0;
+        word <= '0;
       end else if (take_word) begin
-        words[32*index+:32] <= ing_data;
+        word <= ing_data;
       end
     end
+
+    assign words[32*index+:32] = word;
   end
 
   // Count dropped extractions

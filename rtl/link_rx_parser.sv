@@ -42,7 +42,9 @@ module link_rx_parser
 
   logic [3:0]  opcode_q;
   logic [26:0] operand_q;
-  logic [62:0] payload_q;
+  logic [30:0] payload_low_q;
+  logic [30:0] payload_high_q;
+  logic        payload_top_q;
   logic        complete_q;
   logic [1:0]  errors_q;
 
@@ -133,7 +135,7 @@ module link_rx_parser
 
   always_ff @(posedge low_clk) begin
     if (take_low) begin
-      payload_q[30:0] <= lnk_rx_data[30:0];
+      payload_low_q <= lnk_rx_data[30:0];
     end
   end
 
@@ -146,13 +148,13 @@ module link_rx_parser
 
   always_ff @(posedge high_clk) begin
     if (take_high) begin
-      payload_q[61:31] <= lnk_rx_data[30:0];
+      payload_high_q <= lnk_rx_data[30:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_payload & (index_q == 2'd2)) begin
-      payload_q[62] <= lnk_rx_data[0];
+      payload_top_q <= lnk_rx_data[0];
     end
     complete_q <= complete & rst_assert_n;
     errors_q <= rst_assert_n ? word_errors : 2'd0;
@@ -184,7 +186,7 @@ module link_rx_parser
   assign commit_valid = commit_q & rst_assert_n;
   assign commit_opcode = commit_opcode_q;
   assign commit_operand = commit_operand_q;
-  assign commit_payload = payload_q;
+  assign commit_payload = {payload_top_q, payload_high_q, payload_low_q};
   assign error_count = rst_assert_n ? commit_errors_q : 2'd0;
 
   // Mask the ready on held edges and in reset

@@ -25,7 +25,7 @@ module spectrum_queue #(
   // DEPTH must be a power of two, because the pointers wrap by overflow
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  logic [DEPTH-1:0][31:0]   word;
+  logic [DEPTH-1:0][31:0]   words;
   logic [DEPTH-1:0]         first;
   logic [DEPTH-1:0]         last;
   logic [DEPTH-1:0]         final_word;
@@ -36,8 +36,9 @@ module spectrum_queue #(
 
   // Store a word, on a clock of each entry's own
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic write_entry;
-    logic entry_clk;
+    logic        write_entry;
+    logic        entry_clk;
+    logic [31:0] word;
 
     assign write_entry = push & (write_pointer_q == POINTER_WIDTH'(entry));
 
@@ -50,9 +51,11 @@ module spectrum_queue #(
 
     always_ff @(posedge entry_clk) begin
       if (write_entry) begin
-        word[entry] <= push_word;
+        word <= push_word;
       end
     end
+
+    assign words[entry] = word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +72,7 @@ module spectrum_queue #(
 
   // Present the oldest word
   assign spec_valid = count != '0;
-  assign spec_word = word[read_pointer_q];
+  assign spec_word = words[read_pointer_q];
   assign spec_first = first[read_pointer_q];
   assign spec_last = last[read_pointer_q];
 

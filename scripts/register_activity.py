@@ -157,13 +157,13 @@ def bit_names(module):
     return names
 
 
-def declared(candidates, scopes=None, source=None):
+def declared(candidates, scopes=None, source=None, width=None):
     """The name of a bit in the module that assigns it, else in the deepest scope."""
     if scopes is not None and source:
         own = [item for item in candidates if scopes.get(".".join(item[0][:-1])) == source]
         if own:
             candidates = own
-    return max(candidates, key=lambda item: (len(item[0]), -len(item[0][-1])))
+    return max(candidates, key=lambda item: (item[2] == width, len(item[0]), -len(item[0][-1])))
 
 
 def collect_banks(module, scopes, top_ports):
@@ -205,7 +205,7 @@ def collect_banks(module, scopes, top_ports):
         if not q_bits:
             continue
         source = Path(cell.get("attributes", {}).get("src", "").split(":")[0]).stem
-        scope, _, width = (declared(names[q_bits[0]], scopes, source) if q_bits[0] in names
+        scope, _, width = (declared(names[q_bits[0]], scopes, source, len(q_bits)) if q_bits[0] in names
                            else ([cell_name], 0, len(q_bits)))
         path = ".".join(scope)
         counted, port, gates = clock_of(connections["CLK"][0])
@@ -369,7 +369,22 @@ def main():
     parser.add_argument("--test", default="workload", help="bench run, as its +test= name")
     parser.add_argument("--build", default=str(ROOT / "build" / "register_activity"))
     parser.add_argument("--rows", type=int, default=40, help="rows of the ranked table to print")
+    parser.add_argument("--case", help="lines 'BANK = ENABLE' that replace enables, for a planted fault")
     args = parser.parse_args()
+
+    # Plant the case
+    if args.case:
+        case = Path(args.case)
+        if not case.is_file():
+            fail(f"missing case {case}")
+        for line in case.read_text().splitlines():
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, enable = (part.strip() for part in line.partition("="))
+            if not enable:
+                fail(f"case line without an enable: {line}")
+            ENABLES[key] = [(enable, None, None)]
+            step(f"case {case.name}: {key} takes enable {enable}")
 
     design = json.loads((ROOT / "design.json").read_text())
     build = Path(args.build).absolute()
