@@ -5,7 +5,6 @@ module ingest_packer
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
   input  logic                 run_level,
   input  logic                 was_stopped,
   output logic                 in_run,
@@ -74,31 +73,17 @@ module ingest_packer
     end
   end
 
-  // Capture each word on a clock of its own
-  // Each gate also opens in reset, because simulation takes a clear that is low from time zero only on an edge.
-  for (genvar index = 0; index < 3; index++) begin : g_word
-    logic        take_word;
-    logic        word_clk;
-    logic [31:0] word;
-
-    assign take_word = accept & (word_index == 2'(index));
-
-    clock_gate u_cg_word (
-      .clk        (clk),
-      .enable     (take_word | !rst_n),
-      .test_enable(test_mode),
-      .gclk       (word_clk)
-    );
-
-    always_ff @(posedge word_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else if (take_word) begin
-        word <= ing_data;
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words <= '0;
+    end else if (accept) begin
+      case (word_index)
+        2'd0: words[31:0] <= ing_data;
+        2'd1: words[63:32] <= ing_data;
+        2'd2: words[95:64] <= ing_data;
+        default: ;
+      endcase
     end
-
-    assign words[32*index+:32] = word;
   end
 
   // Count dropped extractions

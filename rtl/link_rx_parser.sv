@@ -42,9 +42,7 @@ module link_rx_parser
 
   logic [3:0]  opcode_q;
   logic [26:0] operand_q;
-  logic [30:0] payload_low_q;
-  logic [30:0] payload_high_q;
-  logic        payload_top_q;
+  logic [62:0] payload_q;
   logic        complete_q;
   logic [1:0]  errors_q;
 
@@ -52,12 +50,6 @@ module link_rx_parser
   logic [3:0]  commit_opcode_q;
   logic [26:0] commit_operand_q;
   logic [1:0]  commit_errors_q;
-
-  logic        take_low;
-  logic        take_high;
-  logic        header_clk;
-  logic        low_clk;
-  logic        high_clk;
   logic        commit_clk;
 
   // Decode the accepted word
@@ -109,52 +101,19 @@ module link_rx_parser
   // These and the commit stage below have no asynchronous clear. A word torn by
   // the link reset assertion is held here and cancelled by rst_assert_n before
   // the configuration takes it, as in the crossing write stages.
-  assign take_low = take_payload & (index_q == 2'd0);
-  assign take_high = take_payload & (index_q == 2'd1);
-
-  clock_gate u_cg_header (
-    .clk        (clk),
-    .enable     (take_header),
-    .test_enable(test_mode),
-    .gclk       (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
+  always_ff @(posedge clk) begin
     if (take_header) begin
       opcode_q <= opcode;
       operand_q <= lnk_rx_data[26:0];
     end
-  end
-
-  clock_gate u_cg_payload_low (
-    .clk        (clk),
-    .enable     (take_low),
-    .test_enable(test_mode),
-    .gclk       (low_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    if (take_low) begin
-      payload_low_q <= lnk_rx_data[30:0];
+    if (take_payload & (index_q == 2'd0)) begin
+      payload_q[30:0] <= lnk_rx_data[30:0];
     end
-  end
-
-  clock_gate u_cg_payload_high (
-    .clk        (clk),
-    .enable     (take_high),
-    .test_enable(test_mode),
-    .gclk       (high_clk)
-  );
-
-  always_ff @(posedge high_clk) begin
-    if (take_high) begin
-      payload_high_q <= lnk_rx_data[30:0];
+    if (take_payload & (index_q == 2'd1)) begin
+      payload_q[61:31] <= lnk_rx_data[30:0];
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (take_payload & (index_q == 2'd2)) begin
-      payload_top_q <= lnk_rx_data[0];
+      payload_q[62] <= lnk_rx_data[0];
     end
     complete_q <= complete & rst_assert_n;
     errors_q <= rst_assert_n ? word_errors : 2'd0;
@@ -186,7 +145,7 @@ module link_rx_parser
   assign commit_valid = commit_q & rst_assert_n;
   assign commit_opcode = commit_opcode_q;
   assign commit_operand = commit_operand_q;
-  assign commit_payload = {payload_top_q, payload_high_q, payload_low_q};
+  assign commit_payload = payload_q;
   assign error_count = rst_assert_n ? commit_errors_q : 2'd0;
 
   // Mask the ready on held edges and in reset

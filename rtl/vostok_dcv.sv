@@ -494,7 +494,6 @@ module vostok_dcv
   ingest_packer u_ingest_packer (
     .clk        (gclk_acq),
     .rst_n      (rst_acq_sync_n),
-    .test_mode  (test_mode),
     .run_level  (run_acq_sync),
     .was_stopped(acq_was_stopped),
     .in_run     (acq_in_run),
