@@ -77,11 +77,20 @@ export PRE_RESIZE_TCL = flow/resize.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The Liberty fanout limit of 8 binds the tree too. Buffers 300 um apart rather than 100 took 0.66 ns
-# off the core clock's insertion delay for 0.03 ns more skew. Timing is repaired in the hook, after the
-# SDC has been read again against the built tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+# The tree script finds each domain's loads and places its root gate where the tree starts, and the
+# hook after the tree splits sparse leaf nets. CTS_ARGS replaces the flow's other CTS variables, so
+# every setting is given here: leaves of up to eight registers within 100 um on sg13g2_buf_2, under the
+# Liberty fanout limit of 8, a trunk of sg13g2_buf_8 with buffers 360 um apart, memory clock pins in
+# fours within 150 um, and no dummy loads. The specification's clocking section derives the sizes.
+# Timing is repaired in the hook, after the SDC has been read again against the built tree.
+export PRE_CTS_TCL = flow/clock_tree.tcl
+export CLOCK_LEAF_BUFFER = sg13g2_buf_2
+export CLOCK_LEAF_DIAMETER = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) -sink_clustering_size 8 \
+  -sink_clustering_max_diameter $(CLOCK_LEAF_DIAMETER) -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 150 -distance_between_buffers 360 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 

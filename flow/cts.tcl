@@ -1,5 +1,8 @@
 # After the clock tree
 
+# Split the sparse leaf nets
+source flow/clock_leaves.tcl
+
 # Read the constraints again with the tree built
 # Port budgets count from the registers' mean clock arrival, which is only known once the tree exists,
 # and the flow no longer holds SDC_FILE here, so FUNC_SDC names the file.
