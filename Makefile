@@ -196,6 +196,41 @@ check-reset-order:
 check-current-density:
 	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(FINAL)/6_final.odb
 
+# Liberty views against the block's timing
+# Each view is timed in a session of its own on the ECO database, with the extraction and the Liberty
+# that wrote it, and every arc must agree with the block within the bar that scripts/check_views.tcl
+# gives. The figures of each view go to build/orfs/views_check.
+.PHONY: check-views check-views-planted
+VIEW_CHECKS = $(WORK)/views_check
+CHECK_VIEW = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl \
+             VIEW_DB=$(CURDIR)/$(FINAL)/6_final.odb
+check-views:
+	mkdir -p $(VIEW_CHECKS)
+	@status=0; \
+	for mode in func shift; do \
+	  for pair in $(VIEW_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    $(CHECK_VIEW) CORNERS=$$corner VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_LIB=$(CURDIR)/$(VIEWS)/vostok_dcv_$${mode}_$$corner.lib \
+	      VIEW_SPEF=$(CURDIR)/$(VIEW_EXTRACTION)/$${pair#*:}.spef \
+	      VIEW_FIGURES=$(CURDIR)/$(VIEW_CHECKS)/$${mode}_$$corner.txt \
+	      RUN_LOG_NAME_STEM=views_check_$${mode}_$$corner || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# A view with one setup arc moved must fail on that arc
+check-views-planted:
+	mkdir -p build/views_planted
+	sed -f tests/cases/view_setup_moved.sed $(VIEWS)/vostok_dcv_func_slow.lib > build/views_planted/vostok_dcv_func_slow.lib
+	test $$(diff $(VIEWS)/vostok_dcv_func_slow.lib build/views_planted/vostok_dcv_func_slow.lib | grep -c '^>') -eq 1
+	$(CHECK_VIEW) CORNERS=slow VIEW_MODE=func VIEW_CORNER=slow \
+	  VIEW_LIB=$(CURDIR)/build/views_planted/vostok_dcv_func_slow.lib \
+	  VIEW_SPEF=$(CURDIR)/$(VIEW_EXTRACTION)/slow_1p08V_125C.spef \
+	  VIEW_FIGURES=$(CURDIR)/build/views_planted/func_slow.txt RUN_LOG_NAME_STEM=views_check_planted; test $$? -ne 0
+	grep "^FAIL setup to clk_acq ing_valid rise:" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log
+	test $$(grep -c "^FAIL" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log) -eq 2
+
 # Planted faults that each own check must catch
 four-state-planted:
 	python3 scripts/four_state_sim.py --netlist $(NETLIST) --case tests/cases/four_state_no_reset.sed \
@@ -218,9 +253,9 @@ check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
 
 OWN_CHECKS = check-floorplan clock-tree-final scan-shift four-state check-crossing-resets check-current-density \
-             check-reset-order
+             check-reset-order check-views
 PLANTED_CHECKS = scan-shift-planted four-state-planted check-crossing-resets-planted \
-                 check-current-density-planted check-reset-order-planted
+                 check-current-density-planted check-reset-order-planted check-views-planted
 
 own-checks:
 	@mkdir -p build/own_checks
