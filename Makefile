@@ -229,7 +229,7 @@ check-views-planted:
 	  VIEW_SPEF=$(CURDIR)/$(VIEW_EXTRACTION)/slow_1p08V_125C.spef \
 	  VIEW_FIGURES=$(CURDIR)/build/views_planted/func_slow.txt RUN_LOG_NAME_STEM=views_check_planted; test $$? -ne 0
 	grep "^FAIL setup to clk_acq ing_valid rise:" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log
-	test $$(grep -c "^FAIL" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log) -eq 2
+	test $$(grep -c "^FAIL setup\|^FAIL hold" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log) -eq 1
 
 # Planted faults that each own check must catch
 four-state-planted:

@@ -9,12 +9,15 @@ set figures $::env(VIEW_FIGURES)
 puts "Checking [file tail $view] against [file tail $database], $mode mode at the $corner corner"
 
 # Bar
-# Scalar arcs are printed to 0.01 ps and capacitances to 0.1 fF. An output table away from the
-# port's own load adds the driver's lumped-load delay to the arrival at the port, while the block sees
-# the extra load behind the port net's resistance, so a table point may miss by a fraction of the
-# delay that the load adds.
+# Scalar arcs are printed to 0.01 ps and capacitances to 0.1 fF. An output table puts each load
+# straight on the port's driver, where the block has it at the far end of the port net, behind the
+# net's resistance. The table then misses that resistance times the load, up to a sixth of what the
+# load adds at the driver (core_busy at the fast corner, release 1.0), so a fifth of it is allowed.
+# At the port's own load the table is interpolated between two points, and its slew is the driver's,
+# before the port net rounds the edge (4.4 ps on gate_extract at the slow corner).
 set bar_time 0.002
-set bar_fraction 0.02
+set bar_transition 0.005
+set bar_fraction 0.20
 set bar_capacitance 0.0001
 
 # Proc to read a view
@@ -396,19 +399,26 @@ foreach port $outputs {
 set start [clock seconds]
 set steps [tcl::mathfunc::max {*}[lmap {name load} $loads {llength $load}]]
 for {set step 0} {$step < $steps} {incr step} {
-  set count 0
+  set timed_outputs {}
   foreach port $outputs {
     set name [get_full_name $port]
     set load [lindex [dict get $loads $name] $step]
-    if {$load eq "" || $load eq "-"} {
-      continue
+    if {$load ne "" && $load ne "-"} {
+      set_load_kept [expr {$load - [lindex [dict get $loads $name] 0]}] $port
+      lappend timed_outputs $port
     }
-    set own [lindex [dict get $loads $name] 0]
-    set_load_kept [expr {$load - $own}] $port
-    time_output $port
-    incr count
   }
-  puts "Timed $count outputs at load step $step"
+
+  # Read the extraction again with the new loads
+  # OpenSTA keeps a net's reduced parasitics from its first timing, so a port load set afterwards
+  # is only partly seen. Read anew, the extraction takes the load as a session that set it first.
+  if {$step > 0} {
+    read_spef $spef
+  }
+  foreach port $timed_outputs {
+    time_output $port
+  }
+  puts "Timed [llength $timed_outputs] outputs at load step $step"
 }
 set_load_kept 0 $outputs
 unset_input_delay $inputs
@@ -430,11 +440,12 @@ foreach clock [all_clocks] {
 
 # Compare each arc of the view with the block
 # An output table is compared at each load that was timed, and the part of the bar that scales
-# takes the delay that the load adds over the port's own load.
+# takes what the table adds over the port's own load.
 set failed 0
 set rows {}
 set counts {}
 set over {}
+set listing {}
 set compared 0
 dict for {key table} $expected {
   lassign $key kind pin related edge quantity
@@ -472,6 +483,8 @@ dict for {key table} $expected {
     set difference [expr {abs($model - $block)}]
     if {$kind eq "capacitance"} {
       set bar $bar_capacitance
+    } elseif {[string match *transition $quantity]} {
+      set bar [expr {$bar_transition + $bar_fraction * $slope}]
     } else {
       set bar [expr {$bar_time + ($slope eq "" ? 0 : $bar_fraction * $slope)}]
     }
@@ -489,6 +502,8 @@ dict for {key table} $expected {
     }
     dict incr counts $row
     incr compared
+    lappend listing [format "%-34s %-44s %10.5f %10.5f %9.2f %9.2f" $row $where $model $block \
+      [expr {1e3 * ($block - $model)}] [expr {1e3 * $bar}]]
     if {$difference > $bar} {
       puts [format "FAIL %s %s: view %.5f, block %.5f, difference %.5f over the bar %.5f" $row $where \
         $model $block $difference $bar]
@@ -524,6 +539,9 @@ foreach row [lsort [dict keys $rows]] {
   puts $output $line
   puts $line
 }
+puts $output ""
+puts $output [format "%-34s %-44s %10s %10s %9s %9s" kind arc view block "block-view" bar]
+puts $output [join $listing "\n"]
 close $output
 puts "Compared $compared values of [file tail $view]"
 if {$failed} {
