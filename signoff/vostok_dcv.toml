@@ -77,6 +77,14 @@ scheme = "qualified"
 from = ["u_link.u_config.cfg_*"]
 reason = "run settings, frozen in the link domain while a run is active and taken behind the synchronized run toggle"
 
+# Power
+# Release 1.0 drew 79.4 mW on the workload at the typical corner, 44.1 mW of it in the clock network and
+# 32.9 mW at the flip-flops' clock pins. Release 1.1 holds it to 45 mW, 43% less, with the same workload
+# and function, by the clock tree plan and register clock gating.
+[[goal]]
+figure = "power_mw"
+max = 45
+
 # Committed views
 # views/ holds copies of the LEF and the six Liberty views that make views writes, renewed by
 # make views-commit.
