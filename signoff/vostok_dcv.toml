@@ -69,8 +69,8 @@ reason = "domain and power-on resets, asserted asynchronously and released throu
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ext_fifo.storage", "u_tx_fifo.storage"]
-reason = "FIFO words, read only behind the synchronized Gray write pointer"
+from = ["u_ext_fifo.g_entry*.word", "u_tx_fifo.g_entry*.word"]
+reason = "FIFO words, one register and clock gate per entry, read only behind the synchronized Gray write pointer"
 
 [[crossing]]
 scheme = "qualified"
