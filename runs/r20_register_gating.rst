@@ -250,8 +250,11 @@ the reset replicas left out, so they show the logic depth only.
      - 31
      - 0.26 ns, ``u_rx_parser.complete_q``
 
-Every gate's enable is the load enable that its bank's ``always_ff`` keeps. The gates of banks with an
-asynchronous clear also open while the clear is asserted. The first gated RTL left that term out, and the
+Every gate's enable is the load enable that its bank's ``always_ff`` keeps. No gate is in front of a
+synchronizer, a stop or reset controller, or a crossing's push, pop or write-data stage, and no gated bank
+has a synchronous or edge-taken reset. ``event_word`` loads the restart event in the first cycle after a
+core reset, and its enable is high from the reset on, so its gate passes that edge. The gates of banks
+with an asynchronous clear also open while the clear is asserted. The first gated RTL left that term out, and the
 ``workload`` run then failed at power-up:
 
 .. code-block:: text
