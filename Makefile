@@ -72,9 +72,10 @@ check-floorplan: place
 early: place
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out $(WORK)/signoff_early
 
-# Skew, insertion delay and timing after the clock tree
+# Skew, insertion delay, clock power and slew, and timing after the clock tree
 clock-tree: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_tree.tcl
+	$(ORFS) CORNERS=typ run RUN_SCRIPT=$(CURDIR)/scripts/report_clock_network.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl TIMING_STAGE=4_cts
 
 # What CI runs on every landing

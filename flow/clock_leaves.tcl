@@ -20,11 +20,11 @@ proc split_by_location {points diameter} {
     [split_by_location [lrange $sorted $half end] $diameter]]
 }
 
-# Collect the leaf nets of every clock
-# A leaf net drives register clock pins only. The tree builder clusters registers by location only on
-# nets of 200 registers or more, so on a sparse domain or a small gated branch one leaf of its H-tree
-# can drive registers hundreds of um apart over one wire.
-set leaves {}
+# Collect the clock nets that drive registers
+# The tree builder clusters registers by location only on nets of 200 registers or more, so on a
+# sparse domain or a small gated branch one leaf of its H-tree can drive registers hundreds of um
+# apart over one wire. A register that no cluster took hangs on an H-tree net beside leaf buffers.
+set register_nets {}
 set pending {}
 foreach clock [get_clocks *] {
   lappend pending [[$block findBTerm [get_name [lindex [get_property $clock sources] 0]]] getNet]
@@ -32,18 +32,16 @@ foreach clock [get_clocks *] {
 while {[llength $pending]} {
   set pending [lassign $pending net]
   set registers {}
-  set onward 0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-      incr onward
+      continue
     } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
       lappend registers $iterm
     } else {
-      incr onward
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -51,19 +49,19 @@ while {[llength $pending]} {
       }
     }
   }
-  if {$onward == 0 && [llength $registers] > 1} {
-    lappend leaves [list $net $registers]
+  if {[llength $registers] > 0} {
+    lappend register_nets [list $net $registers]
   }
 }
 
 # Give each group of nearby registers its own leaf buffer
 # The builder's own clusters, with their buffer, span up to about one and a half diameters
 # (half-perimeter). A net whose driver and registers span more than two keeps its driver, which then
-# drives one leaf buffer at the centre of each group of registers that fits the diameter.
+# drives one leaf buffer at the centre of each group of its registers that fits the diameter.
 set split_nets 0
 set added 0
-foreach leaf $leaves {
-  lassign $leaf net registers
+foreach entry $register_nets {
+  lassign $entry net registers
   set points {}
   foreach iterm $registers {
     set box [$iterm getBBox]
@@ -96,4 +94,4 @@ foreach leaf $leaves {
   }
   incr split_nets
 }
-puts "Split $split_nets clock leaf nets with $added $leaf_buffer"
+puts "Split the registers of $split_nets clock nets onto $added $leaf_buffer"

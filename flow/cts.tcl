@@ -1,6 +1,6 @@
 # After the clock tree
 
-# Split the sparse leaf nets
+# Split the registers of sparse clock nets
 source flow/clock_leaves.tcl
 
 # Read the constraints again with the tree built

@@ -14,12 +14,19 @@ if {[sta::scenes] ne "typ"} {
   error "report_clock_network needs the typical corner alone (CORNERS=typ)"
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[string match 5_*grt $stage]} {
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 set block [ord::get_db_block]
 
 # Walk one domain's tree from its port
 # A load pin that is neither a register clock pin nor a macro pin belongs to a clock cell, whose
-# outputs are followed. A buffer whose output drives nothing is a dummy load.
+# outputs are followed. A buffer whose output drives nothing is a dummy load, and a cell without
+# outputs (an antenna diode) is only a load.
 proc walk_tree {net} {
   global cells registers memories nets
   lappend nets $net
@@ -35,6 +42,9 @@ proc walk_tree {net} {
     }
     if {[get_property $pin is_register_clock]} {
       lappend registers $pin
+      continue
+    }
+    if {[$inst getFirstOutput] eq "NULL"} {
       continue
     }
     set loads 0
@@ -64,7 +74,7 @@ set violations [sta::redirect_string_end]
 # Report each clock
 set failures 0
 set total_mw 0.0
-puts "Clock network of $stage at the typical corner, placement parasitics"
+puts "Clock network of $stage at the typical corner, $parasitics"
 foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   set port [lindex [get_property [get_clocks $clock] sources] 0]
   set bterm [$block findBTerm [get_property $port name]]
@@ -83,15 +93,17 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
     if {![dict exists $cells $role]} {
       continue
     }
+    set role_power 0.0
     foreach inst [dict get $cells $role] {
       dict incr masters [[$inst getMaster] getName]
-      set power [expr {$power + [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]}]
+      set role_power [expr {$role_power + [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]}]
     }
+    set power [expr {$power + $role_power}]
     set text {}
     foreach master [lsort [dict keys $masters]] {
       lappend text "[dict get $masters $master] [string map {sg13g2_ {}} $master]"
     }
-    lappend counts "$role [join $text {, }]"
+    lappend counts [format "%-6s %6.3f mW  %s" $role [expr {$role_power * 1e3}] [join $text {, }]]
   }
   set total_mw [expr {$total_mw + $power * 1e3}]
 

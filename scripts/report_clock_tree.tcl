@@ -10,12 +10,16 @@ set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? min($::env(INS
 set corner slow
 
 # Load the stage with propagated clocks
-# The routed stage reads its extracted parasitics, earlier stages the placement estimate.
+# The routed stage reads its extracted parasitics, the global-route stage estimates wires from its
+# routes, and earlier stages from the placement.
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
   set parasitics "extracted parasitics"
+} elseif {[string match 5_*grt $stage]} {
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"

@@ -4,10 +4,16 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "3_place"}]
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+if {[string match 5_*grt $stage]} {
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # Report the worst slack of each path group at each corner
-puts "Timing of $stage, placement parasitics"
+puts "Timing of $stage, $parasitics"
 foreach name [sta::scenes] {
   foreach group {clk_core clk_acq clk_gate clk_link asynchronous} {
     set result {}
