@@ -165,10 +165,21 @@ estimate marks as overflowed.
      - 0 (global route)
      - 0
      - 1.029 mm2
+   * - r21 clock tree plan
+     - b93a087, release 1.0 placement
+     - global route, from the clock tree step
+     - +0.007
+     - 0
+     - +0.041
+     - 0 (global route)
+     - not routed
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
 Area is the sign-off command's ``cell_area_um2`` (standard cells without fill, SRAM aside).
+Run r21 stops at global route, and its slacks are ``scripts/report_placed_timing.tcl``'s with
+global-route parasitics.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares with. It is
 written by the closing run's ``make signoff RECORD=--record`` and renewed the same way after a change
@@ -204,4 +215,5 @@ Records
 * ``r17_eco_trials.rst``: two ECO trials on r16's database, and the slew and setup margins of the ECO.
 * ``r18_closing_run.rst``: the third closing run, every check but the order of three Liberty views.
 * ``r19_release_run.rst``: release 1.0, SIGNOFF PASS under the release bars, against the README's table.
+* ``r21_clock_tree_plan.rst``: each clock tree built from its loads, 29.5 to 8.9 mW of clock network.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
