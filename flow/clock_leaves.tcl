@@ -1,4 +1,4 @@
-# Clock leaf nets of sparse branches
+# Registers of sparse clock nets
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

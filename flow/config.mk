@@ -78,7 +78,7 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
 # The tree script finds each domain's loads and places its root gate where the tree starts, and the
-# hook after the tree splits sparse leaf nets. CTS_ARGS replaces the flow's other CTS variables, so
+# hook after the tree gives registers far from their driver leaf buffers of their own. CTS_ARGS replaces the flow's other CTS variables, so
 # every setting is given here: leaves of up to eight registers within 100 um on sg13g2_buf_2, under the
 # Liberty fanout limit of 8, a trunk of sg13g2_buf_8 with buffers 360 um apart, memory clock pins in
 # fours within 150 um, and no dummy loads. The specification's clocking section derives the sizes.
