@@ -1,4 +1,4 @@
-# Registers of sparse clock nets
+# Sparse and wide clock nets
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

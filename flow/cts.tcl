@@ -1,7 +1,10 @@
 # After the clock tree
 
-# Split the registers of sparse clock nets
+# Split the sparse and wide clock nets
 source flow/clock_leaves.tcl
+
+# Trim the padding that sets the insertion delay
+source flow/clock_balance.tcl
 
 # Read the constraints again with the tree built
 # Port budgets count from the registers' mean clock arrival, which is only known once the tree exists,
