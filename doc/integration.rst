@@ -472,6 +472,155 @@ that ``make views`` has just built in ``build/views``, so the committed copy is
 that of the database that the run signs off. Take the views from ``views/``
 or rebuild them, and take the GDS, netlist, SPEF and SDC from ``build/views``.
 
+Views against the block
+-----------------------
+
+``make check-views`` compares every arc of the six Liberty views with the
+routed block's own timing in OpenROAD. Each view is timed in a session of its
+own, which reads the ECO database with the view's corner Liberty and the
+extraction that the view was written from, and reads the mode's constraints as
+``scripts/write_views.tcl`` does: clock ports undriven, clocks propagated, and
+the port budgets, port loads and derates left out, as ``write_timing_model``
+leaves them out. The views therefore carry no derate and no clock
+uncertainty, and you apply your own to them.
+
+Each input is timed against each clock from an arrival at time zero on that
+clock, with the slew that the constraints' ``sg13g2_buf_4`` gives on the port
+net (27 to 476 ps at the slow corner, 11 to 133 ps at the fast one), which is
+the slew of the view's scalar checks. A setup or recovery arc is the latest
+arrival at the check less the clock latency plus the setup time, and a hold
+arc the clock latency less the earliest arrival plus the hold time. The view
+writes a reset's recovery check as a setup arc, and the tables below name the
+check that the block has. Each
+output is timed from its launching clock edge at the port net's own load and
+again at every table point above it, with the difference set on the port, and
+the view's table is interpolated at the own load. The clock tree paths run
+from each clock port to its register clock pins, and a pin's capacitance is
+that of its port net. A view arc that the block lacks, a block path that the
+view lacks, a view line that the check cannot read, or a missing view,
+database or extraction fails the check. ``make check-views-planted`` moves one
+setup arc of ``vostok_dcv_func_slow.lib`` by 0.1 ns and must fail on that arc
+alone. A run of all six views takes about 18 minutes on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Arcs
+     - Bar
+     - Reason
+   * - setup, recovery, hold, clock tree paths
+     - 2 ps
+     - The view prints them to 0.01 ps, and they are made from the same paths.
+   * - clock to output
+     - 2 ps plus a fifth of what the load adds over the port's own load
+     - ``write_timing_model`` puts each table load straight on the port's
+       driver, where the block has it behind the port net's resistance. The
+       table misses that resistance times the load. On views written without
+       the error below, that is at most 16% of the driver's own increase on
+       ``core_busy`` at the fast corner, whose strong driver reaches 2.4 pF,
+       and at most 7% on every other output. At the own load the table is
+       interpolated between two points.
+   * - output transition
+     - 5 ps plus a fifth of what the load adds
+     - As above, and the table gives the driver's slew, before the port net
+       rounds the edge (4.4 ps on ``gate_extract`` at the slow corner).
+   * - pin capacitance
+     - 0.1 fF
+     - The view prints it to 0.1 fF.
+
+The figures below are from the release 1.0 database (commit 2c01a54, rebuilt
+with ``make views``, whose Liberty views equal those in ``views/``), and will
+be taken again from release 1.1. The scalar arcs agree with the block in all
+six views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Arcs
+     - Views
+     - Largest difference
+   * - setup against ``clk_core``, ``clk_acq``, ``clk_gate``, ``clk_link``
+     - all six
+     - 0.00 ps
+   * - recovery against ``clk_core``, ``clk_acq``, ``clk_gate``
+     - all six
+     - 0.00 ps
+   * - hold against ``clk_acq``, ``clk_link``
+     - all six
+     - 0.01 ps
+   * - hold against ``clk_core``, ``clk_gate``
+     - ``shift``
+     - 0.00 ps
+   * - clock tree paths, max and min, each clock
+     - all six
+     - 0.01 ps
+   * - pin capacitance
+     - all six
+     - 0.05 fF
+   * - combinational
+     - none in any view, and no input reaches an output in the block
+     - none
+
+The output arcs differ as follows, in ps. ``func`` and ``shift`` differ by at
+most 0.01 ps, and the larger is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arcs
+     - slow
+     - typ
+     - fast
+   * - clock to output from ``clk_core``
+     - 91.77
+     - 59.08
+     - 38.27
+   * - clock to output from ``clk_acq``
+     - 103.46
+     - 65.39
+     - 41.69
+   * - clock to output from ``clk_gate``
+     - 224.28
+     - 144.80
+     - 94.08
+   * - clock to output from ``clk_link``
+     - 92.10
+     - 70.75
+     - 72.77
+   * - output transition from ``clk_core``
+     - 25.67
+     - 40.61
+     - 37.06
+   * - output transition from ``clk_acq``
+     - 26.13
+     - 19.25
+     - 12.89
+   * - output transition from ``clk_gate``
+     - 40.40
+     - 38.68
+     - 35.65
+   * - output transition from ``clk_link``
+     - 111.15
+     - 105.26
+     - 100.43
+
+The transitions lie within their bar. The clock-to-output arcs fail the
+check, and this stays a listed miss until the views are rebuilt. Every table
+point is later than the block by what the constraints' output load adds
+there, 20 fF on most outputs and 50 fF on ``gate_open`` and ``gate_extract``.
+At the port's own load that is 12.8 to 224 ps at the slow corner and 5.7 to
+94 ps at the fast one. ``write_timing_model`` sets the port loads aside, but
+OpenSTA keeps each port net's parasitics as it reduced them with the load at
+the session's first timing. Written with the constraints' ``set_load``
+passed over in that session, as the clock ports' driving cell already is,
+the six views agree with the block to 0.01 ps at the own load and pass the
+check. Note that the views give only the latest clock-to-output, which your
+timer also takes for hold, so the release 1.0 arcs are pessimistic for your
+setup checks and optimistic for your hold checks by the amounts above.
+
 
 Known limits
 ============
@@ -516,9 +665,9 @@ around them.
 What was not checked
 ====================
 
-* The Liberty views have not been compared with the sign-off command's timing
-  of the block. Only the resolved SDC files are timed against their source,
-  and the committed views against the rebuilt ones.
+* The Liberty views are compared with the block's timing in OpenROAD (section
+  Views against the block), and not with the sign-off command's timing of the
+  block. Their clock-to-output arcs fail that comparison at release 1.0.
 * The LEF has not been checked against the GDS by a chip-level placer or
   router.
 * No timing was done at chip level, and the budgets above were not checked

@@ -11,10 +11,10 @@ puts "Checking [file tail $view] against [file tail $database], $mode mode at th
 # Bar
 # Scalar arcs are printed to 0.01 ps and capacitances to 0.1 fF. An output table puts each load
 # straight on the port's driver, where the block has it at the far end of the port net, behind the
-# net's resistance. The table then misses that resistance times the load, up to a sixth of what the
-# load adds at the driver (core_busy at the fast corner, release 1.0), so a fifth of it is allowed.
-# At the port's own load the table is interpolated between two points, and its slew is the driver's,
-# before the port net rounds the edge (4.4 ps on gate_extract at the slow corner).
+# net's resistance. The table then misses that resistance times the load, up to 16% of what the load
+# adds at the driver (core_busy's strong driver at the fast corner, release 1.0), so a fifth of it is
+# allowed. At the port's own load the table is interpolated between two points, and its slew is the
+# driver's, before the port net rounds the edge (4.4 ps on gate_extract at the slow corner).
 set bar_time 0.002
 set bar_transition 0.005
 set bar_fraction 0.20
