@@ -56,6 +56,14 @@ proc set_driving_cell {args} {
   }
 }
 
+# Leave the output ports unloaded
+# write_timing_model sets the port loads aside, but OpenSTA keeps the port nets' parasitics as reduced
+# at the first timing with the loads on, so every clock-to-output arc came out as if the constraints'
+# load were still on the port. In this session set_load does nothing, and the tables alone carry the
+# load.
+rename set_load set_load_on_ports
+proc set_load {args} {}
+
 # Read the mode's constraints with the tree built
 set ::clock_tree_built 1
 source constraints/$mode.sdc
