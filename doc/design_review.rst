@@ -3,7 +3,8 @@ Vostok-DCV design review
 ========================
 
 The plan was reviewed twice, both times from the requirements and the plan
-alone. The first review of the plan worked concrete cases through normal
+alone, and the register clock gating of release 1.1 once more, from the
+requirements, the clocking section of the specification and the changed RTL. The first review of the plan worked concrete cases through normal
 operation, limits, errors and mode changes, and recomputed the budgets. The
 second review of the plan worked six further cases through the clock stops, the
 resets and the host link. Every finding below held for the plan, and its fix,
@@ -270,3 +271,59 @@ D5 is a fault that the testbench found in the RTL, with its fix.
        flag. The bin position is unknown after a malformed extraction, so the
        run must end.
      - ``overflow``
+
+Register clock gating
+=====================
+
+The register clock gates of release 1.1 were reviewed from the requirements,
+the specification's section Clocks and resets and the changed RTL alone. The
+review worked through stop and restart requests in the cycle that a bank's
+enable changes, each domain reset with a gate closed and the first access
+after it, shift with a gate's enable low, the FIFO words behind their gates,
+the sources of every enable, and glitches on the enables. It compared the
+gated and the ungated RTL cycle by cycle on all twelve testbench runs and on
+28 random stress runs with stops, resets and power-on resets at random times,
+and found them equal. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Scan cannot see a gate enable stuck at 0. Every register gate's test
+       enable is ``test_mode``, which is 1 in shift and in capture, so each
+       gate passes every edge under test whatever its enable. With the
+       ``GATE`` pin of ``u_core_ctrl.u_cg_pattern`` forced to 0,
+       ``cfg_pattern`` keeps its reset value through a run and every spectrum
+       is wrong, while the same fault changes nothing in test mode.
+     - minor
+     - Not changed in release 1.1, and listed in the specification's Known
+       limits. Taking ``scan_en`` as the register gates' test enable would
+       let capture cycles follow the enables, with shift unchanged. The
+       project runs no ATPG, and the requirements set no fault coverage.
+     - not covered
+   * - G2
+     - The specification said that no gated bank loads in the first cycle
+       after its reset. ``u_core_ctrl.event_word`` loads the restart event in
+       that cycle after every core reset. Its gate passes the edge, because
+       its enable is high through the whole reset, so only the sentence was
+       wrong.
+     - minor
+     - The specification's section Register clock gates names
+       ``event_word`` as the one bank that loads in that cycle, and why its
+       edge passes.
+     - ``resets``, ``min_resets``, ``stops``
+   * - G3
+     - 18 branches can no longer be reached. A gated bank sees an edge only
+       when it loads or is in reset, so the hold arm of its ``if (load)``
+       runs only with the gate open in test mode, which the testbench never
+       selects. Branch coverage fell from 98.9% to 95.1%.
+     - minor
+     - No exclusion was added. The 18 branches stay counted as uncovered, and
+       the coverage bar of 90% is met.
+     - the coverage check
