@@ -5,9 +5,9 @@ set_propagated_clock [all_clocks]
 
 # Register clock pins and the domain of each
 # Each pin is found by walking down from its clock port, through buffers and clock gates.
-set clock_pins {}
+set ::clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+  dict set ::clock_pins [sta::sta_to_db_pin $pin] $pin
 }
 set domain_pins {}
 foreach clock [get_clocks *] {
@@ -19,8 +19,8 @@ foreach clock [get_clocks *] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {[dict exists $clock_pins $iterm]} {
-        dict lappend domain_pins $port [dict get $clock_pins $iterm]
+      if {[dict exists $::clock_pins $iterm]} {
+        dict lappend domain_pins $port [dict get $::clock_pins $iterm]
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -61,7 +61,6 @@ proc delay_buffers_above {iterm} {
 
 # Register pins below an instance of the tree
 proc register_pins_below {inst} {
-  global clock_pins
   set found {}
   set pending {}
   foreach output [$inst getITerms] {
@@ -75,7 +74,7 @@ proc register_pins_below {inst} {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {[dict exists $clock_pins $iterm]} {
+      if {[dict exists $::clock_pins $iterm]} {
         lappend found $iterm
         continue
       }
