@@ -260,6 +260,75 @@ delays the free-running branch to match it. The first planted run also showed a 
 cluster took, driven from an H-tree buffer 340 um away, at 0.173 ns, which is why
 ``flow/clock_leaves.tcl`` now takes every clock net that drives registers, not only leaf nets.
 
+With the gated RTL
+------------------
+
+On the placement of the gated RTL (58 register gates, commit 548dbac) the same settings gave the core
+2.864 ns of insertion delay and 0.611 ns of skew at the clock tree stage, both over their limits, and
+19 clock nets over the fanout limit of 8. ``scripts/report_clock_tree.tcl`` and a listing of every
+register's arrival showed the cause. The builder hangs each register gate's clock pin at the foot of
+the domain's tree, beside the registers, so a gated branch ends a gate and a small tree later than the
+free registers, and the builder then pads every other branch to the latency it predicts for the
+deepest one. Below the gates its prediction ran longer than the timer's: the free core registers
+carried five delay buffers (0.54 ns) and still came last, at 2.778 ns, against 2.689 ns for the
+latest gated register.
+
+.. code-block:: text
+
+   clk_core (in)                    0.21    8.72
+   clkbuf_0_clk_core/X              0.19    8.91
+   u_cg_core/u_cell/GCLK            0.21    9.21
+   delaybuf_44_clk_core/X ... _48   0.45    9.72   five delay buffers
+   clkbuf_regs_1_clk_core/X         0.09    9.81
+   ... six H-tree levels ...        0.94   10.75
+   clkbuf_leaf_252_gclk_core_regs   0.27   11.02   u_residual/y_data_q[44]/CLK, 2.778 ns
+
+Below some register gates the builder roots the gated tree in one ``sg13g2_buf_8`` that drives 16 or
+32 leaf buffers (the 16 lane shadows, the frame store write data, the link weights), which would fail
+the electrical check. The post-tree hook now does two more steps. ``flow/clock_leaves.tcl`` splits
+every clock net over the fanout limit into groups of up to eight loads by location, each behind a
+buffer of the driver's size (19 nets, 40 buffers). ``flow/clock_balance.tcl`` then trims the padding:
+in each round it takes out the delay buffer above the latest register that leaves the lowest latest
+arrival, as long as neither that arrival nor the skew grows, and it stops when the latest register
+has no delay buffer above it.
+
+Other fixes were tried at the clock tree stage on the same placement and not kept.
+``-balance_levels`` is obsolete in this OpenROAD and changed nothing. ``-no_insertion_delay`` left
+the gated branches unbalanced (core skew 2.537 ns, 2,021 hold buffers). Moving each deep register
+gate's clock pin to a net higher on the tree loaded the trunk with long wires and raised the core
+skew to 0.877 ns. Without the split of sparse nets, six core, three gate and one link clock pins
+broke the 150 ps slew bar at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Gated RTL, clock tree stage
+     - Core insertion
+     - Core skew
+     - Link insertion
+     - Clock slew over 150 ps
+     - Nets over fanout 8
+   * - settings above
+     - 2.864 ns
+     - 0.611 ns
+     - 2.364 ns
+     - 0
+     - 19
+   * - with the fanout split and the trim
+     - 2.681 ns
+     - 0.428 ns
+     - 2.135 ns
+     - 0
+     - 0
+
+The clock network then reads 12.2 mW at the typical corner with every clock toggling, against 8.9 mW
+for the ungated RTL, since the register gates add 58 branches and their trees. That figure leaves out
+that the gated branches are stopped for most of the workload, which only the sign-off power run
+counts. The core insertion delay of 2.681 ns is 0.019 ns under the limit at the clock tree stage, and
+the stock tree read 0.09 ns more once extracted. The core insertion delay is therefore expected to
+exceed 2.7 ns at sign-off; the deepest gated branches set it, and the trim cannot go below them.
+
 Not checked
 -----------
 
