@@ -76,15 +76,39 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
+# Whether a net reaches an output port, through buffers and inverters
+# The port buffers stand between an output register and its port.
+proc scan_drives_port {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Flip-flops that must not end a chain
 # A synchronizer's first stage may feed only its second stage, so it never drives scan_out. Such a stage
 # is recognised by its D from a port, a tie cell or a flip-flop of another clock, and by the wrapper names.
-# A flip-flop that already drives an output port is left out too.
+# A flip-flop that already drives an output port, directly or through the port buffers, is left out too.
 proc scan_can_end {inst} {
   if {[regexp {sync|meta|u_rst_|u_por_} [$inst getName]]} {
     return 0
   }
-  if {[llength [[[$inst findITerm Q] getNet] getBTerms]] > 0} {
+  if {[scan_drives_port [[$inst findITerm Q] getNet]]} {
     return 0
   }
   lassign [scan_driver_of [[$inst findITerm D] getNet]] kind source

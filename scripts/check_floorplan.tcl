@@ -494,6 +494,9 @@ if {$stitched == 0} {
       }
       if {[llength $flops] == 0} {
         set end [lindex $ports 0 1]
+        if {[lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
+          set end "scan_out\[$chain\]"
+        }
         break
       }
       set next [lindex $flops 0 1]
