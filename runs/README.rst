@@ -174,6 +174,33 @@ estimate marks as overflowed.
      - 0 (global route)
      - not routed
      - not read
+   * - r20 register clock gating
+     - 326be24
+     - RTL sign-off checks, synthesis
+     - not placed
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not read
+   * - r22 gated RTL, first tree
+     - 548dbac, own build
+     - whole sign-off, own checks
+     - +0.197 (flow)
+     - 0
+     - +0.029 (flow)
+     - 0 (global route)
+     - DRCR22
+     - not read
+   * - r23 gated RTL, tree balance
+     - 6123d9b, own build
+     - views, sign-off without DRC and mutants
+     - +0.127
+     - 0
+     - +0.019
+     - 0 (global route)
+     - 0 router, DRC not run
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -188,8 +215,10 @@ that moves them.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit cc5d600, with one change since: run r10 drives
-``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding and design review case R7. An
+The RTL is frozen as it stands since commit cc5d600, with two changes since: run r10 drives
+``lnk_tx_valid`` from flip-flops, for the crossing reset check's finding and design review case R7,
+and run r20 adds the register clock gates, for the power breakdown of release 1.0 (flip-flop clock
+pins 32.9 mW of 79.4 mW, most of them in banks that hold). An
 RTL change needs a reason from a report, a review or a failing test, and its run record gives that
 reason.
 
@@ -216,4 +245,8 @@ Records
 * ``r18_closing_run.rst``: the third closing run, every check but the order of three Liberty views.
 * ``r19_release_run.rst``: release 1.0, SIGNOFF PASS under the release bars, against the README's table.
 * ``r21_clock_tree_plan.rst``: each clock tree built from its loads, 29.5 to 8.9 mW of clock network.
+* ``r20_register_gating.rst``: the load-enable duty of every register bank, and the 58 register clock gates.
+* ``r21_clock_tree_plan.rst``: the clock trees built from their loads, and their balance with the gated RTL.
+* ``r22_gated_run.rst``: the first whole run of the gated RTL, its power and what it failed.
+* ``r23_tree_balance_run.rst``: the gated RTL with the balanced tree, at 27.5 mW, and the core tree's miss.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

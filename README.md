@@ -4,13 +4,15 @@ Vostok-DCV is the drift-time deconvolver of a portable ion-mobility time-of-flig
 
 ![Routed layout: the L outline with the empty converter notch at the lower left, the estimate and residual memories at the upper left, the frame store pairs at the right, signal wiring over the logic and TopMetal1 wires crossing the frame store SRAMs](doc/images/layout.png)
 
-The picture is the routed database after the timing ECO of run r19 (commit 62af31c), drawn by `scripts/layout_picture.tcl` (`make pictures`).
+The picture is the routed database after the timing ECO of run r23 (the power work toward release 1.1), drawn by `scripts/layout_picture.tcl` (`make pictures`).
 
 ## Status
 
-The block is **signed off**. The release run r19 was one `make signoff THREADS=8 RELEASE=--release` from a clean clone of commit 62af31c with an empty `build/`: synthesis, scan, the clock trees, routing, the timing ECO, the views, the whole `signoff run` under the release bars in both modes at the slow, typical and fast corners, and the own checks. It ended in `SIGNOFF PASS` with 31 checks passed and three not applicable (`frozen`, `levels` and `faults`, since the configuration freezes nothing, holds no hardened block and lists no fault), and every own check and planted case passed. `signoff/pending` is empty.
+Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner it draws 27.5 mW against the target of 45 mW, and every sign-off check that run r23 ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted, against 2.7 ns and 0.6 ns), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
 
-The RTL is frozen since commit cc5d600 except for run r10, which drives `lnk_tx_valid` from flip-flops for the crossing reset finding (design review case R7). The outline is frozen with it:
+Run r23 took the gated RTL through the flow, the timing ECO and the views, and ran `signoff run` with every check but DRC, the mutants, `rebuilt` and `record`. Its goals check reported an error only because the checks left out measure the die area. Run r22, a whole `make signoff` of the same RTL with the first tree of release 1.1, gave the DRC and mutant figures below.
+
+The RTL is frozen since commit cc5d600 except for run r10, which drives `lnk_tx_valid` from flip-flops for the crossing reset finding (design review case R7), and the register clock gates of run r20, for power. The outline is frozen with it:
 
 | Outline | Value |
 |---|---|
@@ -19,34 +21,34 @@ The RTL is frozen since commit cc5d600 except for run r10, which drives `lnk_tx_
 | Core of the L (`L_CORE_AREA_UM2`) | 3.56 mm2, core margin 10 um |
 | Utilization over the L after scan replacement | 51.97% (cells 0.866 mm2, SRAMs 0.985 mm2), `make check-floorplan`, run r19 |
 
-The figures below are from run r19 (commit 62af31c, `make signoff`, slow corner 1.08 V 125 C with maximum RC, fast corner 1.32 V -40 C with minimum RC, 5% OCV), unless another run is named. SRAM timing comes from the kit's Liberty views at each corner.
+The figures below are from run r19 (release 1.0, commit 62af31c) and run r23 (the head), both from the sign-off command at the slow corner 1.08 V 125 C with maximum RC and the fast corner 1.32 V -40 C with minimum RC, 5% OCV, unless another run is named. SRAM timing comes from the kit's Liberty views at each corner.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0, r19 | Head, r23 |
 |---|---|---|---|
-| Core clock, setup | 8.510 ns, 3% uncertainty | +0.179 ns (func, slow); +1.051 ns in shift | r19 |
-| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +0.452, +7.681, +7.125 ns (func, slow) | r19 |
-| Hold, 50 ps uncertainty | every corner, both modes | +0.031 ns (fast, both modes) | r19 |
-| Recovery and removal | every reset, both corners | met | r19 |
-| Reset order at the crossing write stages | margin not negative | +0.196 ns (`rst_acq_n`, fast), `make check-reset-order` | r19 |
-| Port budgets | ingest 5.0 ns, link 9.0 ns, gate 13.75 ns | met; port skew 0.158 ns | r19 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, every port buffered | r19 |
-| Skew and insertion delay | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), extracted, slow | r19, `make clock-tree-final` |
-| Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | r19 |
-| DC current density | technology LEF limits | worst 25.7% of the limit, no wire or via over | r19, `make check-current-density` |
-| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations; DRC with 590 rules under the release bars, and with all 862 of the deck in r18 on the same database | r19, r18 |
-| Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size); 60,487 placed cells, 1.029 mm2 of cells | r19 |
-| Utilization over the L after scan replacement | 52% | 51.97% | r19 |
-| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation | r19, `make scan-shift` |
-| Four-state after reset | no control output unknown | none unknown for 10 us | r19, `make four-state` |
-| Crossing reset structure (review case R7) | no violation | none, 1,909 crossing flip-flops | r19, `make check-crossing-resets` |
-| Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | r19 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) | r19 |
-| Frame time | at most 296,100 core cycles | 242,140 | bench `workload` |
-| Frame cost ratio | at most 1.05 | 0.896 | bench `workload` |
-| Stop and restart latency | at most 6 cycles | 4 and 4; 4 and 4 over 250 seeds | bench `stops`, r12 |
-| Power | | 79.4 mW (clock 44.1 mW), typical corner, workload run | r19 |
+| Core clock, setup | 8.510 ns, 3% uncertainty | +0.179 ns (func, slow); +1.051 ns in shift | +0.127 ns (func, slow); +0.670 ns in shift |
+| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +0.452, +7.681, +7.125 ns (func, slow) | met (func, slow) |
+| Hold, 50 ps uncertainty | every corner, both modes | +0.031 ns (fast, both modes) | +0.019 ns (fast, both modes) |
+| Recovery and removal | every reset, both corners | met | met |
+| Reset order at the crossing write stages | margin not negative | +0.196 ns (`rst_acq_n`, fast), `make check-reset-order` | RO |
+| Port budgets | ingest 5.0 ns, link 9.0 ns, gate 13.75 ns | met; port skew 0.158 ns | met; port skew 0.235 ns |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, every port buffered | met, every port buffered |
+| Skew and insertion delay | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), extracted, slow (r19, `make clock-tree-final`) | **missed in the core**: skew 1.215 / 0.476 / 0.259 / 0.219 ns, insertion 3.446 / 1.897 / 1.368 / 2.061 ns |
+| Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | 0.073% (0.87 mV) at 27.5 mW |
+| DC current density | technology LEF limits | worst 25.7% of the limit, no wire or via over (r19, `make check-current-density`) | CD |
+| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations; DRC with 590 rules under the release bars, and with all 862 of the deck in r18 on the same database (r19, r18) | LVS and antennas clean, 0 router violations; DRC not run (r22: DRCR22) |
+| Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size); 60,487 placed cells, 1.029 mm2 of cells | 44,534 logic cells |
+| Utilization over the L after scan replacement | 52% | 51.97% | 52.05% |
+| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | 7,699 flip-flops; every chain shifts in simulation |
+| Four-state after reset | no control output unknown | none unknown for 10 us (r19, `make four-state`) | none unknown |
+| Crossing reset structure (review case R7) | no violation | none, 1,909 crossing flip-flops (r19, `make check-crossing-resets`) | none |
+| Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | 99.0% lines, 95.1% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) | 29 of 30, 19 of 20 (r22) |
+| Frame time | at most 296,100 core cycles | 242,140 (bench `workload`) | 242,140 |
+| Frame cost ratio | at most 1.05 | 0.896 (bench `workload`) | 0.896 |
+| Stop and restart latency | at most 6 cycles | 4 and 4; 4 and 4 over 250 seeds (bench `stops`, r12) | 4 and 4; 4 and 4 over 50 seeds (r20) |
+| Power, typical corner, workload run | at most 45 mW (release 1.1) | 79.4 mW: clock 44.1, sequential 32.9 | 27.5 mW: clock 8.8, sequential 16.3, combinational 1.3, SRAMs 1.1 |
 
-Every figure names the run that gave it; the records are in `runs/`.
+Every figure names the run that gave it; the records are in `runs/`. The clock figures of the head are from `make clock-tree-final` on r23's database, and the power of the two releases is compared in `runs/r23_tree_balance_run.rst`.
 
 ## Release 1.0
 
