@@ -12,8 +12,11 @@ need to place, power, clock, reset, test and time the block on the chip. The
 function, the ports and the packets are in the Vostok-DCV specification and
 the Vostok-DCV interface specification.
 
-The block is signed off at release 1.0 (run r19, commit 62af31c). Read
-section Known limits before you plan around the figures below.
+The block is signed off at release 1.0 (run r19, commit 62af31c). The head
+of main carries the power work toward release 1.1, register clock gates and
+new clock trees, and is not signed off. Its figures below come from run r23
+and are marked so, and those of release 1.0 stand beside them where they
+differ. Read section Known limits before you plan around them.
 
 
 Outline and pins
@@ -108,11 +111,14 @@ writes from the routed database.
    * - Figure
      - Value
    * - Static IR drop, worst rail
-     - 0.138% of the supply (1.66 mV), limit 3% (run r19)
-   * - Power at the typical corner, workload run
-     - 79.4 mW, of which 44.1 mW in the clock trees (run r19)
+     - 0.073% of the supply (0.87 mV) in run r23, 0.138% (1.66 mV) in
+       release 1.0, limit 3%
+   * - Power at the typical corner, on the testbench's ``workload`` run
+     - 27.5 mW in run r23 (clock network 8.8, flip-flops 16.3,
+       combinational 1.3, SRAMs 1.1), 79.4 mW in release 1.0
    * - Current density in straps and vias
-     - worst 25.7% of the technology's DC limit (run r19)
+     - worst 15.3% of the technology's DC limit in run r23, 25.7% in
+       release 1.0
 
 The drop is the block's own, from the TopMetal1 pins to the cells. The drop
 of the chip's grid up to the TopMetal2 straps adds to it, so the 3% must be
@@ -139,30 +145,36 @@ its root itself.
      - Period
      - Domain
      - Stopped by the chip
-     - Insertion delay, skew (r19)
+     - Insertion delay, skew (r19; r23)
    * - ``clk_core``
      - 8.510 ns (117.5 MHz)
      - frame store, deconvolver, memories
      - between acquisition runs, while ``core_busy`` is low
-     - 2.622 ns, 0.445 ns
+     - 2.622 ns, 0.445 ns; 3.446 ns, 1.215 ns
    * - ``clk_acq``
      - 12.5 ns (80 MHz)
      - ingest
      - when the front end sleeps
-     - 1.436 ns, 0.177 ns
+     - 1.436 ns, 0.177 ns; 1.897 ns, 0.476 ns
    * - ``clk_gate``
      - 25.0 ns (40 MHz)
      - gate sequencer
      - with the ion source
-     - 1.185 ns, 0.056 ns
+     - 1.185 ns, 0.056 ns; 1.368 ns, 0.259 ns
    * - ``clk_link``
      - 20.0 ns (50 MHz)
      - configuration, run control, status, host link
      - when the link sleeps
-     - 1.688 ns, 0.252 ns
+     - 1.688 ns, 0.252 ns; 2.061 ns, 0.219 ns
 
-Insertion delay and skew are extracted values at the slow corner, within the
-specification's limits of 2.7 ns and 0.6 ns. In shift mode the tester drives
+Insertion delay and skew are extracted values at the slow corner. Release
+1.0 is within the specification's limits of 2.7 ns and 0.6 ns. At the head
+the core clock misses both, because the write-data registers and the SRAMs
+of the frame store come late behind clock wires that detour round the
+SRAMs, so the core latency that your tree must match is not settled yet.
+Below each root gate, 58 register clock gates (``sg13g2_slgcp_1``) stop the
+clock of register banks between their loads. They are listed in the
+Vostok-DCV specification, section Register clock gates. In shift mode the tester drives
 all four clock ports at 25 MHz (section Scan).
 
 Stop and restart
@@ -320,7 +332,11 @@ are needed. Every chain ends on a flip-flop that a reset clears, so
 
 To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1, and drive all four
 clock ports at 25 MHz (40 ns). ``test_mode`` holds every synchronized reset
-inactive and opens every root clock gate. You must also hold all five reset
+inactive and opens every root clock gate and every register clock gate, so
+every scan flip-flop gets every shift edge and each chain keeps its domain
+and order. The register gates stay open in capture too, so scan patterns
+cannot test their enables (Vostok-DCV specification, section Known
+limits). You must also hold all five reset
 ports high during shift. The reset synchronizers are on the chains and are
 cleared by the raw reset, which ``test_mode`` does not mask, so a reset held
 low breaks the chain that holds them. In the functional mode ``test_mode`` and
