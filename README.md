@@ -58,6 +58,10 @@ Closed at the release: every sign-off check at its one level, `vostok_dcv`, unde
 
 Open at the release: nothing in `signoff/pending`. Not checked: layer density, and the inside of the kit's SRAMs, which DRC and LVS take as black boxes. One of 25,568 compare points of the RTL check rests on 20,000 random cycles rather than a proof. The known limits of the design are in the specification, section Known limits, and in the integration notes, which also list what was not checked. The requirements' 31,000 cells was an estimate, and the block has 44,390 logic cells at the lowest accepted lane count. The comparison of r19's figures with the target table of the closure is in `runs/r19_release_run.rst`.
 
+## Release 1.1
+
+Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. The head meets the power target with 27.5 mW (run r23), and its function, timing, electrical, crossing, layout and LVS checks pass. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). Release 1.0 stays buildable from commit 62af31c.
+
 ## Using it
 
 You need the tools of this machine: `signoff` (the project's sign-off command), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`. Python needs `numpy` and `pytest`.
@@ -75,8 +79,10 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make signoff` | Every stage, the ECO, the views, the whole sign-off run and the own checks (2 h 40 min on 8 threads in run r18); `RECORD=--record` writes `runs/signoff.csv`, and `RELEASE=--release` applies the release bars |
 | `make pictures` | The layout picture and the frame store placement picture in `doc/images` |
 | `make stops-regression SEEDS=50` | The stop, restart and reset regression over many seeds, outside CI |
+| `make register-activity` | The load-enable duty of every register bank on the testbench's `workload` run, which chose the banks behind register clock gates |
+| `make check-views` | Every arc of the six Liberty views against the routed block's own timing, with its bars |
 
-The own checks are `clock-tree-final` (skew and insertion delay per domain), `scan-shift` (every chain), `four-state` (no control output unknown after reset), `check-crossing-resets` (design review case R7), `check-current-density` (the technology's DC limits, from the sign-off run's supply analysis), `check-reset-order` (design review case C4, the order of the reset at the crossing write stages at the slow and fast corners) and `check-floorplan` (utilization over the L, notch, macros, pins, layers, chains). Each fails when its input is missing, and each has a planted fault in `tests/cases/` that it is seen to catch.
+The own checks are `clock-tree-final` (skew and insertion delay per domain), `scan-shift` (every chain), `four-state` (no control output unknown after reset), `check-crossing-resets` (design review case R7), `check-current-density` (the technology's DC limits, from the sign-off run's supply analysis), `check-reset-order` (design review case C4, the order of the reset at the crossing write stages at the slow and fast corners), `check-views` (the Liberty views against the block's timing) and `check-floorplan` (utilization over the L, notch, macros, pins, layers, chains). Each fails when its input is missing, and each has a planted fault in `tests/cases/` that it is seen to catch.
 
 `build/` is scratch; make a link from it to a folder of your own before a long run if you like.
 
