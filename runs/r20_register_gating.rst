@@ -287,7 +287,7 @@ Checks
    SIGNOFF PARTIAL vostok_dcv (not signed off): 4 passed; not applicable: lock
 
 (``signoff run signoff/vostok_dcv.toml --only lock,design,bench,coverage,mutants -j 4 --out
-build/signoff/gating``; ``lock`` has no ``../shared/lock`` in the worktree to compare with.)
+build/signoff/gating``; ``lock`` was not applicable in that checkout.)
 
 .. list-table::
    :header-rows: 1
