@@ -545,10 +545,16 @@ alone. A run of all six views takes about 18 minutes on 3 threads.
      - 0.1 fF
      - The view prints it to 0.1 fF.
 
-The figures below are from the release 1.0 database (commit 2c01a54, rebuilt
-with ``make views``, whose Liberty views equal those in ``views/``), and will
-be taken again from release 1.1. The scalar arcs agree with the block in all
-six views.
+The views of the head are written with the output ports unloaded, and on run
+r23 every arc of the typical and fast views is within its bar. The slow views
+of both modes fail on one value, the rise transition of ``gate_extract`` at
+74 fF, 5.15 ps from the block against the bar of 5 ps. Their setup, recovery,
+hold and clock tree arcs agree with the block within 0.01 ps, and clock to
+output within 94 ps of a bar of 268 ps (``core_busy`` at 2.4 pF, slow). The
+figures below are from the release 1.0 database (commit 2c01a54, rebuilt
+with ``make views``, whose Liberty views equal those in ``views/``), written
+with the port loads on. The scalar arcs agree with the block in all six
+views.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +689,8 @@ What was not checked
 
 * The Liberty views are compared with the block's timing in OpenROAD (section
   Views against the block), and not with the sign-off command's timing of the
-  block. Their clock-to-output arcs fail that comparison at release 1.0.
+  block. The clock-to-output arcs of release 1.0 fail that comparison, and
+  the slow views of the head miss one output transition by 0.15 ps.
 * The LEF has not been checked against the GDS by a chip-level placer or
   router.
 * No timing was done at chip level, and the budgets above were not checked
