@@ -190,7 +190,7 @@ estimate marks as overflowed.
      - 0
      - +0.029 (flow)
      - 0 (global route)
-     - DRCR22
+     - 0 router; kit deck clean but one part of the extra rules, unfinished
      - not read
    * - r23 gated RTL, tree balance
      - 6123d9b, own build

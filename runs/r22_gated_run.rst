@@ -78,4 +78,7 @@ reaches its own ``scan_out``, whatever other port its last register drives.
 DRC
 ---
 
-DRCR22
+The kit's deck found nothing in the main rules (``front``, ``back``, ``wells``) and in five of the
+six parts of its extra rules. The sixth part (``extra4``) runs on one core and was still running
+after 77 minutes when this record was written, so the run's verdict and its own checks are not in
+this record, and DRC is not judged on the gated RTL.

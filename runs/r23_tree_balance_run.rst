@@ -145,7 +145,7 @@ Every own check ran on r23's database and its sign-off extraction, with its plan
        ``gate_extract`` at 74 fF, 5.15 ps from the block against the bar of 5 ps. Every other
        value is within its bar, the scalar arcs within 0.01 ps and clock to output within
        94 ps of a bar of 268 ps (``core_busy`` at 2.4 pF)
-     - VIEWSPLANTED
+     - caught
 
 Not checked
 -----------

@@ -35,7 +35,7 @@ The figures below are from run r19 (release 1.0, commit 62af31c) and run r23 (th
 | Skew and insertion delay | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), extracted, slow (r19, `make clock-tree-final`) | **missed in the core**: skew 1.215 / 0.476 / 0.259 / 0.219 ns, insertion 3.446 / 1.897 / 1.368 / 2.061 ns |
 | Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | 0.073% (0.87 mV) at 27.5 mW |
 | DC current density | technology LEF limits | worst 25.7% of the limit, no wire or via over (r19, `make check-current-density`) | worst 15.3% of the limit, no wire or via over |
-| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations; DRC with 590 rules under the release bars, and with all 862 of the deck in r18 on the same database (r19, r18) | LVS and antennas clean, 0 router violations; DRC not run (r22: DRCR22) |
+| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations; DRC with 590 rules under the release bars, and with all 862 of the deck in r18 on the same database (r19, r18) | LVS and antennas clean, 0 router violations; DRC not run on this database; on r22 (same RTL, first tree) the main deck and five of the six parts of the extra rules found nothing, and the sixth was still running when this was written |
 | Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size); 60,487 placed cells, 1.029 mm2 of cells | 44,534 logic cells |
 | Utilization over the L after scan replacement | 52% | 51.97% | 52.05% |
 | Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | 7,699 flip-flops; every chain shifts in simulation |
