@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diameter [expr {$::env(CLOCK_LEAF_DIAMETER) * $dbu}]
 set leaf_buffer $::env(CLOCK_LEAF_BUFFER)
+source flow/clock_groups.tcl
 
 # Split a group of pins across its longer side until each part fits the diameter
 proc split_by_location {points diameter} {
@@ -99,21 +100,7 @@ puts "Split the registers of $split_nets clock nets onto $added $leaf_buffer"
 # Split the clock nets over the fanout limit
 # Below a register gate the builder can root the gated tree in one buffer that drives 16 or 32 leaf
 # buffers, twice or four times the Liberty fanout limit of 8. Such a net drives one buffer of its own
-# kind at the centre of each group of up to eight loads, halved by location.
-proc split_by_count {points limit} {
-  if {[llength $points] <= $limit} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_count [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_count [lrange $sorted $half end] $limit]]
-}
-
+# kind at the centre of each group of up to eight loads, split by location.
 set fanout_limit 8
 set wide_nets 0
 set fanout_buffers 0

@@ -3,6 +3,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Give every register gate a leaf group of its own
+source flow/clock_gate_clones.tcl
+
 # Sort the loads of a clock net
 # A load is a memory clock pin, a register clock pin, or the clock pin of a clock gate, whose output
 # net carries the clock on.

@@ -77,16 +77,17 @@ export PRE_RESIZE_TCL = flow/resize.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-# The tree script finds each domain's loads and places its root gate where the tree starts. CTS_ARGS
-# replaces the flow's other CTS variables, so every setting is given here: leaves of up to eight
-# registers within 100 um on sg13g2_buf_2, under the Liberty fanout limit of 8, a trunk of sg13g2_buf_8
+# The tree script copies every register clock gate for each group of up to eight registers within the
+# leaf diameter, and places each domain's root gate where the tree starts. CTS_ARGS replaces the
+# flow's other CTS variables, so every setting is given here: leaves of up to eight
+# registers within 100 um on sg13g2_buf_4, under the Liberty fanout limit of 8, a trunk of sg13g2_buf_8
 # with buffers 360 um apart, memory clock pins in fours within 150 um, and no dummy loads. The hook
-# after the tree gives far registers leaf buffers of their own, splits the nets over the fanout limit
-# that the builder roots below register gates, and trims the builder's padding where it sets the
-# insertion delay. The specification's clocking section derives the sizes. Timing is repaired in the
-# hook, after the SDC has been read again against the built tree.
+# after the tree gives each register gate one leaf buffer in place of the builder's tree below it,
+# gives far registers leaf buffers of their own, splits the nets over the fanout limit, and trims the
+# builder's padding where it sets the insertion delay. The specification's clocking section derives
+# the sizes. Timing is repaired in the hook, after the SDC has been read again against the built tree.
 export PRE_CTS_TCL = flow/clock_tree.tcl
-export CLOCK_LEAF_BUFFER = sg13g2_buf_2
+export CLOCK_LEAF_BUFFER = sg13g2_buf_4
 export CLOCK_LEAF_DIAMETER = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \

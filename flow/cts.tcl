@@ -1,5 +1,11 @@
 # After the clock tree
 
+# Give each register gate one leaf buffer
+source flow/clock_gate_leaves.tcl
+
+# Buffer the clock pins
+source flow/clock_ports.tcl
+
 # Split the sparse and wide clock nets
 source flow/clock_leaves.tcl
 
