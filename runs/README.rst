@@ -201,12 +201,21 @@ estimate marks as overflowed.
      - 0 (global route)
      - 0 router, DRC not run
      - not read
+   * - r24 register gates copied by leaf group
+     - a51ff1b, r23's placement
+     - timing ECO; the checks after it not run
+     - +0.011 (global route)
+     - 0
+     - +0.030 (clock tree step)
+     - 0 (global route)
+     - routed, DRC not run
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
 Area is the sign-off command's ``cell_area_um2`` (standard cells without fill, SRAM aside).
-Run r21 stops at global route, and its slacks are ``scripts/report_placed_timing.tcl``'s with
-global-route parasitics.
+Runs r21 and r24 stop before the sign-off run, and their slacks are ``scripts/report_placed_timing.tcl``'s
+with global-route parasitics, or with placement parasitics at the clock tree step where the row says so.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares with. It is
 written by the closing run's ``make signoff RECORD=--record`` and renewed the same way after a change
@@ -244,9 +253,11 @@ Records
 * ``r17_eco_trials.rst``: two ECO trials on r16's database, and the slew and setup margins of the ECO.
 * ``r18_closing_run.rst``: the third closing run, every check but the order of three Liberty views.
 * ``r19_release_run.rst``: release 1.0, SIGNOFF PASS under the release bars, against the README's table.
-* ``r21_clock_tree_plan.rst``: each clock tree built from its loads, 29.5 to 8.9 mW of clock network.
 * ``r20_register_gating.rst``: the load-enable duty of every register bank, and the 58 register clock gates.
-* ``r21_clock_tree_plan.rst``: the clock trees built from their loads, and their balance with the gated RTL.
+* ``r21_clock_tree_plan.rst``: each clock tree built from its loads, 29.5 to 8.9 mW of clock network, and
+  its balance with the gated RTL.
 * ``r22_gated_run.rst``: the first whole run of the gated RTL, its power and what it failed.
 * ``r23_tree_balance_run.rst``: the gated RTL with the balanced tree, at 27.5 mW, and the core tree's miss.
+* ``r24_gate_copies.rst``: a copy of each register gate per leaf group, which brings the core tree within
+  its limits before the ECO.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
