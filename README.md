@@ -8,7 +8,7 @@ The picture is the routed database after the timing ECO of run r23 (the power wo
 
 ## Status
 
-Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner it draws 27.5 mW against the target of 45 mW, and every sign-off check that run r23 ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted, against 2.7 ns and 0.6 ns), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
+Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner run r23 drew 27.5 mW against the target of 45 mW, and every sign-off check that it ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted in r23, against 2.7 ns and 0.6 ns; with the gate copies of run r24, 2.688 ns and 0.583 ns routed before the ECO, not yet measured after it), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
 
 Run r23 took the gated RTL through the flow, the timing ECO and the views, and ran `signoff run` with every check but DRC, the mutants, `rebuilt` and `record`. Its goals check reported an error only because the checks left out measure the die area. Run r22, a whole `make signoff` of the same RTL with the first tree of release 1.1, gave the DRC and mutant figures below.
 
