@@ -210,6 +210,15 @@ estimate marks as overflowed.
      - 0 (global route)
      - routed, DRC not run
      - not read
+   * - r25 closing run of release 1.1
+     - a51ff1b, clean clone
+     - detailed route, stopped in round 5
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 59 router violations after round 4
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -260,4 +269,6 @@ Records
 * ``r23_tree_balance_run.rst``: the gated RTL with the balanced tree, at 27.5 mW, and the core tree's miss.
 * ``r24_gate_copies.rst``: a copy of each register gate per leaf group, which brings the core tree within
   its limits before the ECO.
+* ``r25_closing_attempt.rst``: the closing run of release 1.1, stopped in detailed routing over
+  ``u_fs_ram_1``, where every TopMetal1 routing cell of the crossing is full.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
