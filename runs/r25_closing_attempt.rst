@@ -128,15 +128,18 @@ Runs r14 to r23 routed the same crossing to zero violations in the optimization 
 add clock nets in the band, and the new placement put more of the crossing into it; which of the two
 tipped it was not measured.
 
-Trial not counted
------------------
+Trial: fewer TopMetal1 tracks over the frame store
+--------------------------------------------------
 
-A global route with half the TopMetal1 tracks over each frame store memory
-(``set_global_routing_region_adjustment ... -layer TopMetal1 -adjustment 0.5``, from a copy of this
-run's clock tree database, 6 threads) was started to see whether spreading the crossing ends the
-violations by round 3. Its log does not show the message of the added setting, so it is not known
-whether the setting was read, and it was stopped in detailed routing before round 3. It gives no
-figure.
+From a copy of this run's clock tree database (6 threads), global routing was run with half the
+TopMetal1 tracks over each frame store memory (``set_global_routing_region_adjustment ... -layer
+TopMetal1 -adjustment 0.5``, added to a copy of ``flow/route_blockages.tcl``; ``flow/fastroute.tcl``
+is read at the floorplan step only, so a first attempt through it set nothing and gave no figure).
+TopMetal1 demand fell from 12,859 to 5,057 and the wire length rose 4.2%, to 4,448,232 um, with no
+overflow. Detailed routing left 72 violations after round 3 in place of 93: 1 on TopMetal1 (22), 9
+Metal5 and 3 Metal4 shorts (35 on the two layers), and 59 on Metal2 and Metal3 (36). The trial was
+stopped after that round. It moves the violations off TopMetal1 but does not end them, and its detours
+were not timed, so it is not kept.
 
 Not run
 -------
