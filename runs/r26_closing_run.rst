@@ -116,7 +116,7 @@ balance at the clock tree step, placement parasitics at the slow corner:
 
 On the sign-off extraction of the routed database the ECO read setup -0.08 ns and hold -0.31 ns in
 the functional mode before its repair, and +0.29 ns and +0.03 ns after it (setup repaired to the
-0.1 ns margin). Its electrical session buffered 15 nets over the fanout limit with 190 buffers.
+0.1 ns margin). Its ``repair_design`` buffered 15 nets over the fanout limit with 190 buffers.
 
 Timing ECO: routing does not end
 --------------------------------
@@ -131,8 +131,8 @@ nets, 3,231 of them routed. Routing them again went:
    round  3     154        round  5   56        rounds 11 to 63   2 to 16
 
 and ended after round 63 with 7 violations, in 1 h 35 min. Round 58 alone took 25 minutes. The
-antenna repair that follows added diodes and routed again: 167, 29, 18, 15, and 10 at round 57. The
-unrouted nets include those on every memory pin, so the frame store's nets at the memories' channels
+antenna repair that follows added diodes and routed again: 167, 29, 18, 15, and 9 violations after
+round 63. The unrouted nets include those on every memory pin, so the frame store's nets at the memories' channels
 are routed again with everything else in place.
 
 Trial: new global routes for the last violations
@@ -141,20 +141,53 @@ Trial: new global routes for the last violations
 On a copy of this run's ECO inputs (7 threads), ``flow/eco.tcl`` stopped the router after round 10
 (14 violations on 15 nets, the same counts as above), reconnected the 15 nets' pins inside an
 incremental global route so that they got new guides, and routed again. The second routing went 241,
-82, 103, 98 and 87 in its first rounds: the new guides put the nets back into the same crowded
-cells, and the reroute displaced their neighbours. The trial is not kept (branch ``eco-passes``).
+82, 103, 98 and 87 in its first rounds, far above the 14 it started from, and was stopped. The trial
+is not kept.
+
+Probe: routing the routed database as it is
+--------------------------------------------
+
+The unrouting of every net on a memory or block pin goes back to run r08 (DRT-1010, the router's own
+diagonal access to off-grid pins, which it could not read back). To see whether the router of this
+machine still needs it, ``detailed_route`` was run on this run's ``6_final.odb`` of the flow, with every
+wire in place and nothing changed (7 threads). It read the wires without DRT-1010, and stopped at the
+end of its first round with DRT-1231 on two memory pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fs_ram_1/u_macro/A_ADDR[6] does not have access point
+   [ERROR DRT-1231] Pin u_fs_ram_1/u_macro/A_DIN[43] does not have access point
+
+Trial: route only what the ECO changed
+--------------------------------------
+
+On the same ECO inputs, ``flow/eco.tcl`` unrouted only the nets that the ECO changed (665 nets, 384
+of them routed), and, when the router stopped with DRT-1231, unrouted the nets on the pins that it
+named and routed again. The first routing stopped on the same two pins,
+the script unrouted their two nets, and the second routing went:
+
+.. code-block:: text
+
+   round  0   8,402        round  3   3,599        round  6   3,514
+   round  1   6,749        round  4   3,526
+   round  2   6,779        round  5   3,521
+
+It was stopped there. With 386 nets unrouted in place of 3,231 it routed more violations than the
+whole rerouting, and about 3,500 of them did not move from round 3 on, which points to violations on
+the wires that stay, where the router does not rip up; its report was not written before the stop,
+so where they lie was not read. The trial is not kept.
 
 Not run
 -------
 
 The run's ECO database carries routing violations, so it cannot be signed off, and its record and
 views are not taken: ``runs/signoff.csv`` and ``views/`` stay release 1.0's, and release 1.1 is not
-made. The run was left going, and its later figures were not read when this record was written.
+made. The run was stopped there, at 4 h 30 min.
 
 Next
 ----
 
-The ECO is to route only what it changed. The 3,231 nets are unrouted for DRT-1010 on the memory and
-block pins; the next step is to find which of those nets' stored access the router cannot read, and
-unroute only those, or to put the ECO's repairs in before detailed routing, so that the crossing of
-the frame store memories is routed once, by the flow's router, which now ends it in six rounds.
+The ECO is to route only what it changed, so that the crossing of the frame store memories is routed
+once, by the flow's router, which now ends it in six rounds. The trial above routed far more violations
+than it unrouted nets; the next step is to read that routing's report round by round and find which
+wires the violations are on, before the closing run is started again.
