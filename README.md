@@ -62,7 +62,7 @@ Open at the release: nothing in `signoff/pending`. Not checked: layer density, a
 
 ## Release 1.1
 
-Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. The head meets the power target with 27.5 mW (run r23), and its function, timing, electrical, crossing, layout and LVS checks pass. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). The closing runs r25 and r26 did not end: r25 in the flow's detailed routing, r26 in the routing of the timing ECO (section Status). Release 1.0 stays buildable from commit 62af31c.
+Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. Run r23, before the register gate copies and the TopMetal1 tracks of runs r24 and r26, met the power target with 27.5 mW and passed its function, timing, electrical, crossing, layout and LVS checks; the head's flow has not reached a sign-off run since. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). The closing runs r25 and r26 did not end: r25 in the flow's detailed routing, r26 in the routing of the timing ECO (section Status). Release 1.0 stays buildable from commit 62af31c.
 
 ## Using it
 
