@@ -141,7 +141,7 @@ puts "ECO: $rerouted changed nets given to the global router"
 # Routing again only the nets that changed, or those and every net on a memory or block pin, did not
 # end: the new wires met kept ones at pins that the router could then no longer reach (DRT-1231 on two
 # frame store memory pins, a known trap of routed databases) and over the frame store memories, and
-# 3,231 nets took 63 rounds to end with 7 violations (run r26). With every wire kept off but the old
+# 3,231 nets took 63 rounds to end with 7 violations (run r26). With every wire destroyed but the old
 # guides kept, the router had 71 violations after six rounds and 41 minutes (run r27, trial A); with
 # every wire off and a new global route of the whole block with the flow's layer settings, it routed
 # to no violation in 29 minutes, as the flow's own routing does (run r27, trial B).
