@@ -98,7 +98,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
 
 # Global route
+# The global route blocks the TopMetal1 tracks under the supply stripes, and detailed routing starts by
+# removing those blockages (flow/stripe_blockages.tcl).
 export PRE_GLOBAL_ROUTE_TCL = flow/route_blockages.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

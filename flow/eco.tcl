@@ -142,9 +142,9 @@ puts "ECO: $rerouted changed nets given to the global router"
 # end: the new wires met kept ones at pins that the router could then no longer reach (DRT-1231 on two
 # frame store memory pins, a known trap of routed databases) and over the frame store memories, and
 # 3,231 nets took 63 rounds to end with 7 violations (run r26). With every wire destroyed but the old
-# guides kept, the router had 71 violations after six rounds and 41 minutes (run r27, trial A); with
-# every wire off and a new global route of the whole block with the flow's layer settings, it routed
-# to no violation in 29 minutes, as the flow's own routing does (run r27, trial B).
+# guides kept, the router had 71 violations after six rounds and 41 minutes (run r27, trial A). Every
+# signal wire is therefore destroyed, and the whole block is routed again from a new global route with
+# the flow's layer settings, as the flow's own routing is (run r27, trials B to F).
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -155,12 +155,18 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $changed] nets changed, $unrouted signal nets unrouted"
 global_route -end_incremental
 source $::env(FASTROUTE_TCL)
+# Block the TopMetal1 tracks under the supply stripes for the global route. Without the blockages the
+# router held one frame store net on a stripe over u_fs_ram_1 from round 7 on; with them it routed to no
+# violation in nine rounds (run r27, trials C and F).
+source flow/stripe_blockages.tcl
+stripe_blockages_add
 global_route -congestion_iterations 30 -verbose
 # Repair antennas on the global routes before detailed routing, as the flow does. Left to the rounds
 # after detailed routing, 120 nets needed diodes, and the router's rounds after them still had 39
 # violations on Metal4, Metal5 and TopMetal1 after 30 minutes (run r27, trial B).
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
+stripe_blockages_remove
 
 # Route again, repair antennas and fill
 # The router's arguments and the antenna repair's rounds are the flow's.

@@ -20,3 +20,7 @@ if {$blockages == 0} {
   error "No memory to block"
 }
 puts "Blocked Metal4 over $blockages memories"
+
+# Block the TopMetal1 tracks under the supply stripes until detailed routing (flow/stripe_blockages.tcl)
+source flow/stripe_blockages.tcl
+stripe_blockages_add

@@ -10,7 +10,7 @@ The picture is the routed database after the timing ECO of run r23 (the power wo
 
 Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner run r23 drew 27.5 mW against the target of 45 mW, and every sign-off check that it ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted in r23, against 2.7 ns and 0.6 ns; with the gate copies of run r24, 2.688 ns and 0.583 ns routed before the ECO, not yet measured after it), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
 
-Run r25, the closing run of release 1.1 from a clean clone of commit a51ff1b, was stopped in detailed routing over the frame store memory `u_fs_ram_1`, where the nets that cross it upright filled every TopMetal1 routing cell of a 220 um band. Run r26 put the TopMetal1 tracks at the layer's own pitch of 3.28 um (15% more tracks than the 3.78 um before), and its closing run from a clean clone of commit 3eb196e routed the flow's database to zero violations in six rounds of the router. It then stopped in the timing ECO: the ECO unroutes 3,231 nets, every net on a memory or block pin among them, and the router's routing of them ended after round 63 with 7 violations. So the closing run of release 1.1 is still to be made; the ECO is to route only what it changed (run r26, section Next).
+Run r25, the closing run of release 1.1 from a clean clone of commit a51ff1b, was stopped in detailed routing over the frame store memory `u_fs_ram_1`, where the nets that cross it upright filled every TopMetal1 routing cell of a 220 um band. Run r26 put the TopMetal1 tracks at the layer's own pitch of 3.28 um, and its closing run routed the flow's database to zero violations in six rounds of the router, but stopped in the timing ECO, whose routing of 3,231 nets ended after round 63 with 7 violations. Run r27 found the cause of the last violations: a TopMetal1 supply strap lies between two track lines and takes both tracks, which the global router counted as free, so a net could be given a routing cell over a memory with no usable TopMetal1 track. The global routes of the flow and of the ECO now block those tracks until detailed routing (`flow/stripe_blockages.tcl`), and the ECO routes the whole block again after its repair. On r26's ECO inputs the ECO then routed to no violation in nine rounds and passed the antenna check (42 minutes on 8 threads), and the flow's own routing reached no violation in six rounds (run r27, trials F and G). The closing run of release 1.1 with these changes is still to be made.
 
 Run r23 took the gated RTL through the flow, the timing ECO and the views, and ran `signoff run` with every check but DRC, the mutants, `rebuilt` and `record`. Its goals check reported an error only because the checks left out measure the die area. Run r22, a whole `make signoff` of the same RTL with the first tree of release 1.1, gave the DRC and mutant figures below.
 
@@ -62,7 +62,7 @@ Open at the release: nothing in `signoff/pending`. Not checked: layer density, a
 
 ## Release 1.1
 
-Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. Run r23, before the register gate copies and the TopMetal1 tracks of runs r24 and r26, met the power target with 27.5 mW and passed its function, timing, electrical, crossing, layout and LVS checks; the head's flow has not reached a sign-off run since. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). The closing runs r25 and r26 did not end: r25 in the flow's detailed routing, r26 in the routing of the timing ECO (section Status). Release 1.0 stays buildable from commit 62af31c.
+Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. Run r23, before the register gate copies and the TopMetal1 tracks of runs r24 and r26, met the power target with 27.5 mW and passed its function, timing, electrical, crossing, layout and LVS checks; the head's flow has not reached a sign-off run since. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). The closing runs r25 and r26 did not end: r25 in the flow's detailed routing, r26 in the routing of the timing ECO; run r27 fixed the cause of the ECO's last violations in the global route of both the ECO and the flow, and was not a closing run (section Status). Release 1.0 stays buildable from commit 62af31c.
 
 ## Using it
 
