@@ -97,7 +97,8 @@ ci: model bench check-floorplan early check-crossing-resets-planted
 FINAL = $(WORK)/results/ihp-sg13g2/vostok_dcv/eco
 ECO_EXTRACTION = $(WORK)/signoff_pre_eco
 ECO_SPEF = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
-           ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef
+           ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+           ECO_ROUTE_DRC=$(CURDIR)/$(WORK)/reports/ihp-sg13g2/vostok_dcv/base/5_route_drc.rpt
 eco: finish
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_start.odb

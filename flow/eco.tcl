@@ -14,8 +14,8 @@ set_propagated_clock [all_clocks]
 
 # Read the sign-off extraction of the routed wires
 # The repair then sees the detours and the maximum RC that sign-off times, not the flow's nominal
-# extraction (run r08). The block is routed again after the repair (run r27), so the new wires differ
-# from these in detail; the repair's setup margin of 0.1 ns is kept for that.
+# extraction (run r08). Extracting here would also drop the router's patches from the wires that stay,
+# and detailed routing would then find them short of minimum area.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 puts "Before the ECO"
@@ -25,8 +25,8 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Read the record of the routed database
-# The shift session wrote each net's pins and each cell's place and size before any change, so that
-# the nets that the ECO changed can be counted and handed to the global router.
+# A net whose pins changed in either session, or that touches a cell that moved or was resized, loses
+# its wires and is routed again; every other wire stays as it is.
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -48,6 +48,12 @@ while {[gets $record line] >= 0} {
 close $record
 
 # Repair slew, capacitance, fanout, setup and hold
+# The TopMetal1 tracks under the supply stripes are blocked for the incremental global route, which
+# takes its grid from here on (flow/stripe_blockages.tcl). Without the blockages the routing below held
+# 2 to 16 violations over the frame store memories for 53 rounds (run r26); with them it ended with
+# none after round 4 (run r27, trial H). The blockages are removed before detailed routing.
+source flow/stripe_blockages.tcl
+stripe_blockages_add
 global_route -start_incremental
 
 # Make the nets of the earlier sessions again
@@ -93,9 +99,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# List what changed
-# A net whose pins changed in any of the ECO's sessions, or that touches a cell that moved or was
-# resized.
+# Unroute what changed
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -118,63 +122,67 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
-# Hand every changed net to the incremental global route
-# The incremental global route takes a net whose pins this session reconnected or whose cells it moved,
-# but not one that the shift or electrical session changed. Reconnecting one pin of each changed net
-# hands it over as well. The whole block is routed globally again below, so this routing only matters
-# through the order of the nets and pins that it leaves, which run r27 was made with.
-set rerouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} {
+# Unroute every net on a macro pin or a block pin too
+# The router's stored access to these off-grid pins has diagonal pieces, which it cannot read back
+# (DRT-1010), so those nets are routed again as well.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr rerouted
+  set off_grid [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set off_grid 1
+    }
+  }
+  if {$off_grid} {
+    dict set changed [$net getName] 1
+  }
 }
-puts "ECO: $rerouted changed nets given to the global router"
-
-# Route every signal net again
-# Routing again only the nets that changed, or those and every net on a memory or block pin, did not
-# end: the new wires met kept ones at pins that the router could then no longer reach (DRT-1231 on two
-# frame store memory pins, a known trap of routed databases) and over the frame store memories, and
-# 3,231 nets took 63 rounds to end with 7 violations (run r26). With every wire destroyed but the old
-# guides kept, the router had 71 violations after six rounds and 41 minutes (run r27, trial A). Every
-# signal wire is therefore destroyed, and the whole block is routed again from a new global route with
-# the flow's layer settings, as the flow's own routing is (run r27, trials B to F).
+# Unroute the nets that the flow's router left in violation
+# The router can end its passes with a few shorts that it no longer moves, such as three frame store
+# read nets on one TopMetal1 track over an SRAM (run r13). Unrouted here, they get new global routes.
+set left 0
+set report [open $::env(ECO_ROUTE_DRC)]
+while {[gets $report line] >= 0} {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach source [lrange [split [string trim $line]] 1 end] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: net $name of the routing report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr left
+    }
+  }
+}
+close $report
+puts "ECO: $left more nets from the flow's routing violations"
 set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
 }
-puts "ECO: [dict size $changed] nets changed, $unrouted signal nets unrouted"
+puts "ECO: [dict size $changed] nets changed or on off-grid pins, $unrouted of them unrouted"
 global_route -end_incremental
-source $::env(FASTROUTE_TCL)
-# Block the TopMetal1 tracks under the supply stripes for the global route. Without the blockages the
-# router held one frame store net on a stripe over u_fs_ram_1 from round 7 on; with them it routed to no
-# violation in nine rounds (run r27, trials C and F).
-source flow/stripe_blockages.tcl
-stripe_blockages_add
-global_route -congestion_iterations 30 -verbose
-# Repair antennas on the global routes before detailed routing, as the flow does. Left to the rounds
-# after detailed routing, 120 nets needed diodes, and the router's rounds after them still had 39
-# violations on Metal4, Metal5 and TopMetal1 after 30 minutes (run r27, trial B).
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
 stripe_blockages_remove
 
 # Route again, repair antennas and fill
-# The router's arguments and the antenna repair's rounds are the flow's.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# The antenna repair runs up to the flow's number of rounds: after one round, two nets were still over
+# the rule (run r27, trial H).
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route {*}$route_args
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)

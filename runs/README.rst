@@ -229,13 +229,13 @@ estimate marks as overflowed.
      - flow's route 0; ECO's route 7 after round 63
      - not read
    * - r27 ECO routing trials, TopMetal1 stripe blockages
-     - 44f6592 and trials on r26's ECO inputs
-     - timing ECO routed (trial F); flow's route (trial G)
-     - +0.29 (ECO, before its routing)
+     - trials on r26's ECO inputs and clock tree database
+     - timing ECO routed, sign-off timing and routing checks (trial H); flow's route (trial G)
+     - +0.263 (trial H)
      - 0
-     - +0.03 (ECO, before its routing)
+     - +0.020 (trial H)
      - 0 (global route)
-     - trial F: 0 after round 8, no antenna violation; trial G: 0 after round 5
+     - trial H: 0 after round 4, 2 antenna nets left; trial G: 0 after round 5
      - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
@@ -243,8 +243,9 @@ clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both 
 Area is the sign-off command's ``cell_area_um2`` (standard cells without fill, SRAM aside).
 Runs r21 and r24 stop before the sign-off run, and their slacks are ``scripts/report_placed_timing.tcl``'s
 with global-route parasitics, or with placement parasitics at the clock tree step where the row says so.
-The slacks of runs r26 and r27 are the timing ECO's own report in the functional mode, on the sign-off command's extraction
-of the routed database and with the ECO's repairs in, before the ECO routes them.
+Run r26's slacks are the timing ECO's own report in the functional mode, on the sign-off command's extraction
+of the routed database and with the ECO's repairs in, before the ECO routes them; run r27's are the sign-off
+command's on trial H's routed ECO database.
 
 ``signoff.csv`` holds the main figures that the sign-off command's record check compares with. It is
 written by the closing run's ``make signoff RECORD=--record`` and renewed the same way after a change
@@ -293,6 +294,6 @@ Records
   ``u_fs_ram_1``, where every TopMetal1 routing cell of the crossing is full.
 * ``r26_closing_run.rst``: TopMetal1 tracks at the layer's pitch of 3.28 um, the flow's routing ended in six
   rounds, and the timing ECO's routing of 3,231 nets that did not end.
-* ``r27_eco_reroute.rst``: the ECO routes the whole block again, and the global router's blockages over the
-  TopMetal1 tracks under the supply stripes, which let the ECO's and the flow's routing end.
+* ``r27_eco_reroute.rst``: the global router's blockages over the TopMetal1 tracks under the supply stripes,
+  which let the ECO's and the flow's routing end; routing the whole block again after the ECO, not kept.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

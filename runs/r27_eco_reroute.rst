@@ -1,11 +1,12 @@
-r27: the timing ECO routes the whole block again
-================================================
+r27: the supply stripes' TopMetal1 tracks, and the ECO's routing
+================================================================
 
 Run r26's closing run stopped in the routing of the timing ECO: the ECO unrouted the nets that it
 changed and every net on a memory or block pin, 3,231 nets, and the router's rounds over the frame
 store memories held 2 to 16 violations from round 10 to round 63. This run tries other ways of routing
 the ECO on r26's ECO inputs, finds why the last violations stay, and fixes that cause in the global
-route of both the ECO and the flow. The closing run of release 1.1 is not made in it.
+route of both the ECO and the flow. The ECO keeps its routing of what it changed (trial H). The closing
+run of release 1.1 is not made in it.
 
 Inputs
 ------
@@ -13,7 +14,7 @@ Inputs
 Every trial starts from r26's ECO inputs: the shift and electrical sessions' database
 (``6_eco_electrical.odb``), the record of the routed base (``6_eco_start.record``) and the sign-off
 command's extraction of the routed base. Each runs ``flow/eco.tcl`` with the repair as it stands, on 7
-threads (F on 8), so each repairs the same way: setup -0.08 and hold -0.31 ns before the repair, +0.29
+threads (F and H on 8), so each repairs the same way: setup -0.08 and hold -0.31 ns before the repair, +0.29
 and +0.03 ns after it, in the functional mode on the sign-off extraction, with 665 nets changed in the
 ECO's three sessions. The trials differ only in what is routed again and how.
 
@@ -61,9 +62,13 @@ Trials
        more on the global routes; 15,539 / 3,315 / 2,527 / 61 / 45 / 40 / 37 / 37 / 0, no violation
        after round 8 in 24 minutes; 9 nets over the antenna rule, 17 diodes, 55 / 9 / 1 / 0 in 7
        minutes; no antenna violation; ECO 42 minutes in all on 8 threads
+   * - H: r26's routing, the 665 changed nets and every net on a memory or block pin (3,231 wires
+       destroyed), with F's stripe blockages in the incremental global route
+     - 6,654 / 3,452 / 3,290 / 94 / 0, no violation after round 4 in 15 minutes (r26 without the
+       blockages: 14 at round 10, 7 at round 63); 7 nets over the antenna rule, 16 diodes, then
+       routed again (see Trial H)
 
-Trial A shows that the flow's guides do not serve the repaired placement: the router spent its rounds on
-the same kind of violations as r26. Trial B routed the whole block as the flow does, and faster than
+Trial A, on the flow's guides, ended no sooner than r26, with rounds as slow. Trial B routed the whole block as the flow does, and faster than
 r26's partial routing, but left 120 nets to the antenna repair after detailed routing, and the routing
 that followed the diodes did not end. Trial C moves that repair to the global routes, as the flow's own
 global route step has it; its routing then came within two to four TopMetal1 shorts after round 7 and
@@ -77,7 +82,7 @@ kept the aborted routing's state; a new session would have been needed. It was n
 Cause: the supply stripes' TopMetal1 tracks
 -------------------------------------------
 
-Trial D wrote the router's report after each round. From round 7 on, every violation was on one net,
+Trial D wrote the router's report after each round. From round 7 on, every violation involved one net,
 ``u_frame_store/net19184``, a buffer in the channel below ``u_fs_ram_1`` at (2026.9, 268.9) that drives
 a gate in the logic above the memory at (2025.9, 1078.8), so that the net crosses the memory upright:
 
@@ -100,9 +105,9 @@ Fix: ``flow/stripe_blockages.tcl`` puts a routing blockage over each TopMetal1 s
 half a wire and one spacing on each side (2.46 um), so that it covers the line of every track that the
 stripe takes, for the global route only; the blockages are removed before detailed routing, which sees
 the stripes themselves. The global router's TopMetal1 capacity fell by 17% to 113,882, and the ECO then
-routed clean (trial F). The ECO (``flow/eco.tcl``) and the flow's global route step
-(``flow/route_blockages.tcl``, with the removal in ``flow/detail_route.tcl`` before the flow's detailed
-routing) both use it.
+routed clean (trial F). The ECO's incremental global route (``flow/eco.tcl``) and the flow's global
+route step (``flow/route_blockages.tcl``, with the removal in ``flow/detail_route.tcl`` before the
+flow's detailed routing) both use it.
 
 Trial G: the flow's global and detailed route with the stripe blockages
 -----------------------------------------------------------------------
@@ -111,4 +116,84 @@ On r26's clock tree database (equal to this run's closing run's), ``make do-5_1_
 the new hooks on 7 threads: global route 4,292,848 um (the flow without the blockages: 4,255,502 um),
 TopMetal1 capacity 113,882 and demand 13,014, no overflow. Detailed routing:
 15,584 / 3,306 / 2,396 / 71 / 14 / 0, no violation after round 5 in 25 minutes (the flow without the
-blockages: 15,979 / 3,236 / 2,234 / 49 / 12 / 12 / 0 after round 6 in 22 minutes).
+blockages: 15,979 / 3,236 / 2,234 / 49 / 12 / 12 / 0 after round 6 in 22 minutes). The antenna
+rounds that follow ended with no router violation and no antenna violation; the detailed route step took
+53 minutes in all (the flow without the blockages: 45).
+
+Timing of trial F
+-----------------
+
+Trial F's database, through ``do-6_report do-gds``, was judged by ``signoff run --only
+slack,electrical,clocks`` (4 threads):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 4 pins over; worst u_frame_store/ram_ren[3]$_DFF_PN0_/D 2.721 ns (at most 2.507)
+   FAIL  slack        35 of 39 items passed
+           fail hold/func/typ_1p20V_25C: -0.000763 ns, u_frame_store/ram_addr[6]$_DFFE_PN0P_/Q to u_fs_ram_0/u_macro/A_ADDR[6]
+           fail hold/func/fast_1p32V_m40C: -0.063849 ns, u_frame_store/ram_addr[7]$_DFFE_PN0P_/Q to u_fs_ram_0/u_macro/A_ADDR[7];
+                30 of 16924 endpoints miss, by 0.3092 ns in all
+           (the same in shift mode)
+   PASS  clocks       25 of 25 items passed
+   figures: period_ns=8.51 setup_slack_ns=0.013836 hold_slack_ns=-0.063849
+
+The repair works on the sign-off extraction of the wires that it was given, and routing the whole block
+again replaces every one of them: setup fell from +0.29 ns at the repair to +0.014 ns, hold at the
+memory address pins from +0.03 to -0.064 ns, and four pins went over the slew limit. Routing the whole
+block again therefore makes the routing end but undoes the ECO's timing, and is not the ECO's routing
+for the closing run. With the stripe blockages in the global route, the ECO's own routing of what it
+changed is tried again (trial H below).
+
+Trial H: the ECO's own routing with the stripe blockages
+--------------------------------------------------------
+
+``flow/eco.tcl`` as it stood before this run (commit e81ae04), with the stripe blockages added before
+its ``global_route -start_incremental`` and removed after ``global_route -end_incremental``, on r26's
+ECO inputs and 8 threads. It destroyed the same 3,231 wires as r26 and routed:
+
+.. code-block:: text
+
+   round  0   6,654        round  3      94
+   round  1   3,452        round  4       0
+   round  2   3,290
+
+in 15 minutes, where r26 without the blockages still had 7 violations after round 63. The antenna check
+then found 7 nets over the rule; one repair gave 16 diodes, the routing after them went 163 ... 19 / 10
+/ 10 / 0 in 10 minutes, and 2 nets were still over the rule. The sign-off command on the database
+through ``do-6_report do-gds`` (``signoff run --only slack,electrical,clocks,routing,antenna``, 8
+threads):
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 2 nets break an antenna rule: net25573 on Metal2 at fanout25573/A (ratio 248.84,
+                at most 200.00), net25623 on Metal3 at fanout25620/A (ratio 213.28, at most 200.00)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=3.1613e+06 period_ns=8.51 setup_slack_ns=0.26345 hold_slack_ns=0.020338
+
+Setup stayed at +0.263 ns against +0.29 ns at the repair, and hold at +0.020 ns against +0.03 ns,
+because most wires are the flow's. The two antenna nets are those that the ECO's one round of antenna
+repair left; the flow repeats the repair up to ``MAX_REPAIR_ANTENNAS_ITER_DRT`` (5) rounds, and
+``flow/eco.tcl`` now does the same. That loop has not run on this database yet.
+
+Kept
+----
+
+* ``flow/stripe_blockages.tcl``, used by the flow's global route (``flow/route_blockages.tcl``, removed
+  in ``flow/detail_route.tcl``) and by the ECO's incremental global route (``flow/eco.tcl``).
+* The ECO's routing of what it changed, of every net on a memory or block pin and of the flow's leftover
+  violations, as before this run (trial H), with the flow's antenna repair rounds.
+* Not kept: routing the whole block again after the repair (trials A to F), which undid the repair's
+  timing (trial F).
+
+Next
+----
+
+The closing run of release 1.1, ``make signoff THREADS=8 RECORD=--record`` from a clean clone: the flow's
+stages with the stripe blockages (trial G took the flow's routing from r26's clock tree database to no
+violation), then the ECO as in trial H with the antenna loop. Its flow database differs from r26's,
+because the flow's global route now has the blockages, so the ECO's figures above are not its figures.
