@@ -197,3 +197,22 @@ The closing run of release 1.1, ``make signoff THREADS=8 RECORD=--record`` from 
 stages with the stripe blockages (trial G took the flow's routing from r26's clock tree database to no
 violation), then the ECO as in trial H with the antenna loop. Its flow database differs from r26's,
 because the flow's global route now has the blockages, so the ECO's figures above are not its figures.
+
+Clock tree after trial H
+------------------------
+
+``make clock-tree-final`` on trial H's database (slow corner, extracted parasitics, 4 threads):
+
+.. code-block:: text
+
+   PASS clk_acq     980 registers  skew 0.273 ns (limit 0.60)  insertion 1.850 ns (limit 2.70)
+   PASS clk_core   5686 registers  skew 0.564 ns (limit 0.60)  insertion 2.666 ns (limit 2.70)
+        clk_core     12 memories   arrival 2.315 to 2.516 ns
+   PASS clk_gate     80 registers  skew 0.298 ns (limit 0.60)  insertion 1.416 ns (limit 2.70)
+   PASS clk_link    953 registers  skew 0.380 ns (limit 0.60)  insertion 2.053 ns (limit 2.70)
+
+This is the first measurement of the gate copies' tree after the ECO: every domain within both limits,
+the core 34 ps inside the insertion limit and 36 ps inside the skew limit. Release 1.0's core tree had
+2.622 ns and 0.445 ns (run r19), so the core's insertion margin is 44 ps smaller than release 1.0's;
+the register gates add a stage in front of the gated leaves (run r24). The figures are on
+r26's flow database; the closing run's database, routed with the stripe blockages, will give its own.

@@ -8,7 +8,7 @@ The picture is the routed database after the timing ECO of run r23 (the power wo
 
 ## Status
 
-Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner run r23 drew 27.5 mW against the target of 45 mW, and every sign-off check that it ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted in r23, against 2.7 ns and 0.6 ns; with the gate copies of run r24, 2.688 ns and 0.583 ns routed before the ECO, not yet measured after it), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
+Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner run r23 drew 27.5 mW against the target of 45 mW, and every sign-off check that it ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted in r23, against 2.7 ns and 0.6 ns; with the gate copies of run r24 and the ECO of run r27, trial H, 2.666 ns and 0.564 ns, within both, on run r26's flow database), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
 
 Run r25, the closing run of release 1.1 from a clean clone of commit a51ff1b, was stopped in detailed routing over the frame store memory `u_fs_ram_1`, where the nets that cross it upright filled every TopMetal1 routing cell of a 220 um band. Run r26 put the TopMetal1 tracks at the layer's own pitch of 3.28 um, and its closing run routed the flow's database to zero violations in six rounds of the router, but stopped in the timing ECO, whose routing of 3,231 nets ended after round 63 with 7 violations. Run r27 found the cause of the last violations: a TopMetal1 supply strap lies between two track lines and takes both tracks, which the global router counted as free, so a net could be given a routing cell over a memory with no usable TopMetal1 track. The global routes of the flow and of the ECO now block those tracks until detailed routing (`flow/stripe_blockages.tcl`). On r26's ECO inputs the ECO's own routing of the same 3,231 nets then ended with no violation after round 4, and the sign-off command passed its slack (setup +0.263 ns, hold +0.020 ns), electrical, clock and routing checks on the result, with two nets over the antenna rule that the ECO's single round of antenna repair had left; the ECO now repeats that repair up to the flow's five rounds. The flow's own routing with the blockages reached no violation after round 5 (run r27, trials H and G). Routing the whole block again after the ECO's repair also ended clean, but undid its timing (hold -0.064 ns at the fast corner, trial F), and was not kept. The closing run of release 1.1 with these changes is still to be made.
 
