@@ -22,14 +22,14 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/shared.sdc
 
 # Reset order at the crossing write stages
-# A beat torn in a FIFO's first write stage is cancelled only if the raw domain reset reaches the
-# assertion synchronizer no later than the domain's asynchronous clears reach that stage. The raw reset
-# is bounded here against the synchronizer's clock, so that repair keeps that path short. The timer
-# leaves clear-to-Q arcs out, so scripts/report_reset_order.tcl times the clear path against the same
-# value and judges the order by the sum of both slacks, which does not depend on the value. 0.30 ns is
-# the raw path through a port buffer and the reset gate at the slow corner with some margin; 0.15 ns
-# was missed by 0.29 ns on run r08. The power-on reset needs no bound, because it clears the storage
-# directly.
+# A beat torn in a FIFO's first write stage, or a packet torn in the receive parser's capture stage, is
+# cancelled only if the raw domain reset reaches the assertion synchronizer no later than the domain's
+# asynchronous clears reach that stage. The raw reset is bounded here against the synchronizer's clock,
+# so that repair keeps that path short. The timer leaves clear-to-Q arcs out, so
+# scripts/report_reset_order.tcl times the clear path against the same value and judges the order by the
+# sum of both slacks, which does not depend on the value. 0.30 ns is the raw path through a port buffer
+# and the reset gate at the slow corner with some margin; 0.15 ns was missed by 0.29 ns on run r08. The
+# power-on reset needs no bound, because it clears the storage directly.
 set reset_order 0.30
 
 # Acquisition reset ahead of its clears at the extraction FIFO's write stage
@@ -37,6 +37,9 @@ set_max_delay $reset_order -from [get_ports rst_acq_n] -to [get_pins {u_rst_acq/
 
 # Core reset ahead of its clears at the transmit FIFO's write stage
 set_max_delay $reset_order -from [get_ports rst_core_n] -to [get_pins {u_rst_core/assert_meta_n*/D}]
+
+# Link reset ahead of its clears at the receive parser's capture stage
+set_max_delay $reset_order -from [get_ports rst_link_n] -to [get_pins {u_rst_link/assert_meta_n*/D}]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
