@@ -24,6 +24,7 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_sp_512x64.sv",
     "rtl/sync_bit.sv",
+    "rtl/sync_hold.sv",
     "rtl/update_unit.sv",
     "rtl/vostok_dcv.sv"
   ],

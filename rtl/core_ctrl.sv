@@ -17,6 +17,7 @@ module core_ctrl
   input  logic [CHANNELS-1:0][4:0]      held_shift,
   input  logic [30:0]                   held_ceiling,
   input  logic [3:0]                    held_iterations,
+  input  logic [RUN_TAG_WIDTH-1:0]      held_run_tag,
 
   output logic [BINS-1:0]               cfg_pattern,
   output logic [3:0]                    cfg_extractions,
@@ -66,6 +67,7 @@ module core_ctrl
   logic                           drop_load;
   logic                           drop_clk;
   logic                           event_clk;
+  logic [RUN_TAG_WIDTH-1:0]       run_tag;
 
   logic                           restart_pending;
   logic                           run_end_pending;
@@ -148,6 +150,7 @@ module core_ctrl
       cfg_extractions <= '0;
       cfg_ceiling <= RESET_CEILING;
       cfg_iterations <= RESET_ITERATIONS;
+      run_tag <= '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         cfg_weight[channel] <= 16'd1;
         cfg_shift[channel] <= '0;
@@ -158,6 +161,7 @@ module core_ctrl
       cfg_shift <= held_shift;
       cfg_ceiling <= held_ceiling;
       cfg_iterations <= held_iterations;
+      run_tag <= held_run_tag;
     end
   end
 
@@ -207,7 +211,7 @@ module core_ctrl
       event_next = {EVENT_CORE_RESTART, 28'd0};
     end else if (run_end_pending) begin
       take_run_end = 1'b1;
-      event_next = {EVENT_RUN_END, 24'd0, CAUSE_DROP_LIMIT};
+      event_next = {EVENT_RUN_END, (24 - RUN_TAG_WIDTH)'(0), run_tag, CAUSE_DROP_LIMIT};
     end else if (drop_pending) begin
       take_drop = 1'b1;
       event_next = {EVENT_DROPPED, drop_total};

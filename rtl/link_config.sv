@@ -43,7 +43,8 @@ module link_config
   output logic [30:0]               cfg_ceiling,
   output logic [3:0]                cfg_iterations,
   output logic [15:0]               cfg_bin_width,
-  output logic [3:0]                cfg_epb
+  output logic [3:0]                cfg_epb,
+  output logic [RUN_TAG_WIDTH-1:0]  cfg_run_tag
 );
 
   typedef enum logic [2:0] {
@@ -62,6 +63,7 @@ module link_config
   logic                      run_gate_q;
   logic                      core_busy_q;
   logic [3:0]                cause_q;
+  logic [RUN_TAG_WIDTH-1:0]  run_tag_q;
 
   logic [ELEMENTS-1:0]       sequence_q;
   logic [15:0]               bin_width_q;
@@ -285,8 +287,10 @@ module link_config
   end
 
   // Pick the end cause
-  // Several causes in one cycle record the first in this order.
-  assign run_end_event = event_valid & (event_code == EVENT_RUN_END);
+  // Several causes in one cycle record the first in this order. A RUN_END counts only with the tag of the
+  // run in progress, because an event of an ended run can still wait in the transmit crossing.
+  assign run_end_event = event_valid & (event_code == EVENT_RUN_END)
+                         & (event_value[4 +: RUN_TAG_WIDTH] == run_tag_q);
 
   always_comb begin
     end_cause = 4'd0;
@@ -356,6 +360,7 @@ module link_config
       run_gate_q <= 1'b0;
       core_busy_q <= 1'b0;
       cause_q <= CAUSE_POR;
+      run_tag_q <= '0;
     end else begin
       state_q <= state_next;
       run_core_q <= ((state_next == START_CORE) & !expanding_q) | (state_next == START_ACQ)
@@ -365,6 +370,7 @@ module link_config
       core_busy_q <= (state_next != IDLE);
       if (end_run) begin
         cause_q <= end_cause;
+        run_tag_q <= run_tag_q + 1'b1;
       end
     end
   end
@@ -455,5 +461,6 @@ module link_config
   assign cfg_iterations = iterations_q;
   assign cfg_bin_width = bin_width_q;
   assign cfg_epb = epb_q;
+  assign cfg_run_tag = run_tag_q;
 
 endmodule

@@ -39,12 +39,14 @@ module link_tx_framer
   logic        abort_q;
   logic        status_q;
   logic        request_q;
+  logic        status_last_q;
   logic [4:0]  index_q;
 
   logic        accept;
   logic        popped;
   logic        restart;
   logic        free;
+  logic        spectrum_waiting;
   logic        status_due;
   logic        load_trailer;
   logic        load_status;
@@ -78,8 +80,11 @@ module link_tx_framer
   assign restart = event_valid & (event_code == EVENT_CORE_RESTART) & in_packet_q;
 
   // Choose the next word for an empty register
+  // Between packets a status request goes first, except right after a status packet when a spectrum
+  // header waits, so that steady polling cannot hold the spectra off.
   assign free = !full_q & !owed_q;
-  assign status_due = request_q & !in_packet_q;
+  assign spectrum_waiting = tx_rd_valid & !tx_rd_data[TX_EVENT];
+  assign status_due = request_q & !in_packet_q & !(status_last_q & spectrum_waiting);
   assign load_trailer = free & trailer_q;
   assign load_status = free & !trailer_q & status_q;
   assign start_status = free & !trailer_q & !status_q & status_due;
@@ -126,9 +131,17 @@ module link_tx_framer
       abort_q <= 1'b0;
       status_q <= 1'b0;
       request_q <= 1'b0;
+      status_last_q <= 1'b0;
       index_q <= 5'd0;
     end else begin
       request_q <= status_request | (request_q & !start_status);
+
+      // Note which kind of packet went last
+      if (start_status) begin
+        status_last_q <= 1'b1;
+      end else if (load_head) begin
+        status_last_q <= 1'b0;
+      end
 
       // Close a spectrum packet at its last word or a core restart
       if (restart) begin

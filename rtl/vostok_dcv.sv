@@ -57,6 +57,7 @@ module vostok_dcv
   logic       core_assert_n;
   logic       acq_assert_n;
   logic       link_assert_n;
+  logic       gate_assert_n;
   logic       por_core_n;
   logic       por_acq_n;
   logic       por_link_n;
@@ -95,6 +96,7 @@ module vostok_dcv
   logic [3:0]                     held_iterations;
   logic [15:0]                    held_bin_width;
   logic [3:0]                     held_extractions;
+  logic [RUN_TAG_WIDTH-1:0]       held_run_tag;
 
   // Core configuration
   logic [BINS-1:0]                cfg_pattern;
@@ -233,8 +235,7 @@ module vostok_dcv
   // Gate the core clock
   clock_stop_ctrl u_stop_core (
     .clk          (clk_core),
-    .rst_n        (rst_core_n_rep[0]),
-    .request_rst_n(rst_core_n_rep[0]),
+    .rst_assert_n (core_assert_n),
     .stop_req     (stop_req_core),
     .clk_en       (clk_en_core),
     .port_en      (),
@@ -269,8 +270,7 @@ module vostok_dcv
   // Gate the acquisition clock
   clock_stop_ctrl u_stop_acq (
     .clk          (clk_acq),
-    .rst_n        (rst_acq_sync_n),
-    .request_rst_n(rst_acq_sync_n),
+    .rst_assert_n (acq_assert_n),
     .stop_req     (stop_req_acq),
     .clk_en       (clk_en_acq),
     .port_en      (),
@@ -292,14 +292,13 @@ module vostok_dcv
     .rst_domain_n(rst_gate_n & rst_por_n),
     .test_mode   (test_mode),
     .rst_n       (rst_gate_sync_n),
-    .rst_assert_n()
+    .rst_assert_n(gate_assert_n)
   );
 
   // Gate the gate clock
   clock_stop_ctrl u_stop_gate (
     .clk          (clk_gate),
-    .rst_n        (rst_gate_sync_n),
-    .request_rst_n(rst_gate_sync_n),
+    .rst_assert_n (gate_assert_n),
     .stop_req     (stop_req_gate),
     .clk_en       (clk_en_gate),
     .port_en      (),
@@ -332,11 +331,13 @@ module vostok_dcv
   );
 
   // Gate the link clock
-  // The request synchronizer takes only the power-on reset, so the link reset never changes the port mask's input.
-  clock_stop_ctrl u_stop_link (
+  // The gate closes at the first edge after the link domain leaves reset, so a link stop request that is
+  // high then keeps both port masks low throughout.
+  clock_stop_ctrl #(
+    .HOLD_EDGES(1)
+  ) u_stop_link (
     .clk          (clk_link),
-    .rst_n        (rst_link_sync_n),
-    .request_rst_n(por_link_n),
+    .rst_assert_n (link_assert_n),
     .stop_req     (stop_req_link),
     .clk_en       (clk_en_link),
     .port_en      (port_en_link),
@@ -410,30 +411,49 @@ module vostok_dcv
     .q    (core_active_sync)
   );
 
-  sync_bit u_core_released_sync (
-    .clk  (gclk_link),
+  // Synchronize reset status and the acquisition stop
+  // These run on the free-running link clock and hold a reset or a stop acknowledge until the gated clock
+  // passes an edge, so the run control sees one that starts and ends while clk_link is held.
+  sync_hold #(
+    .RESET_VALUE(1'b0),
+    .ASSERTED   (1'b0)
+  ) u_core_released_sync (
+    .clk  (clk_link),
     .rst_n(por_link_n),
+    .pass (clk_en_link),
     .d    (rst_core_n_rep[0]),
     .q    (core_released_sync)
   );
 
-  sync_bit u_acq_released_sync (
-    .clk  (gclk_link),
+  sync_hold #(
+    .RESET_VALUE(1'b0),
+    .ASSERTED   (1'b0)
+  ) u_acq_released_sync (
+    .clk  (clk_link),
     .rst_n(por_link_n),
+    .pass (clk_en_link),
     .d    (rst_acq_sync_n),
     .q    (acq_released_sync)
   );
 
-  sync_bit u_gate_released_sync (
-    .clk  (gclk_link),
+  sync_hold #(
+    .RESET_VALUE(1'b0),
+    .ASSERTED   (1'b0)
+  ) u_gate_released_sync (
+    .clk  (clk_link),
     .rst_n(por_link_n),
+    .pass (clk_en_link),
     .d    (rst_gate_sync_n),
     .q    (gate_released_sync)
   );
 
-  sync_bit u_acq_stop_ack_sync (
-    .clk  (gclk_link),
+  sync_hold #(
+    .RESET_VALUE(1'b0),
+    .ASSERTED   (1'b1)
+  ) u_acq_stop_ack_sync (
+    .clk  (clk_link),
     .rst_n(por_link_n),
+    .pass (clk_en_link),
     .d    (stop_ack_acq),
     .q    (acq_stop_ack_sync)
   );
@@ -472,6 +492,7 @@ module vostok_dcv
     .cfg_iterations(held_iterations),
     .cfg_bin_width (held_bin_width),
     .cfg_epb       (held_extractions),
+    .cfg_run_tag   (held_run_tag),
     .tx_rd_valid   (tx_rd_valid),
     .tx_rd_data    (tx_rd_data),
     .tx_rd_pop     (tx_rd_pop)
@@ -559,6 +580,7 @@ module vostok_dcv
     .held_shift        (held_shift),
     .held_ceiling      (held_ceiling),
     .held_iterations   (held_iterations),
+    .held_run_tag      (held_run_tag),
     .cfg_pattern       (cfg_pattern),
     .cfg_extractions   (cfg_extractions),
     .cfg_weight        (cfg_weight),

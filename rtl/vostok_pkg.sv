@@ -17,6 +17,10 @@ package vostok_pkg;
   localparam int EXT_WIDTH = 140;
   localparam int TX_WIDTH = 35;
 
+  // Run tag in RUN_END events
+  // The tag counts runs modulo 32, more than the transmit crossing and its stages can hold events of.
+  localparam int RUN_TAG_WIDTH = 5;
+
   // Receive opcodes
   localparam logic [3:0] OP_SET_PATTERN = 4'd1;
   localparam logic [3:0] OP_SET_TIMING = 4'd2;
