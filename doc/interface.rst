@@ -226,8 +226,11 @@ Handshake
 A word moves in either direction at a rising edge of ``clk_link`` at which
 valid and ready are both high.
 
-``lnk_rx_ready`` is high whenever the link domain is out of reset and its
-clock is not held, because the parser takes one word in every cycle.
+``lnk_rx_ready`` is high whenever the link clock is not held, from the edge
+after the link domain leaves reset, because the parser takes one word in every
+cycle. After a link or power-on reset it therefore rises at the fourth edge of
+``clk_link`` after the release, or at the fifth if the release falls in the
+first flop's setup window (Vostok-DCV specification, section Reset structure).
 
 ``lnk_tx_data`` and ``lnk_tx_valid`` come from flip-flops on the link clock,
 so both change only just after a rising edge of ``clk_link``, except that
@@ -278,13 +281,12 @@ the first passed edge. The masks are therefore low in every cycle whose closing
 edge is held, and in no other cycle on account of the stop. A host that keeps
 running on the free-running ``clk_link`` loses or repeats no word.
 
-A link reset opens the clock gate while a stop request is pending. The
-``lnk_tx_valid`` mask is then held low in every cycle until the request is
-taken again, while ``lnk_rx_ready`` follows the clock enable. With a request
-that is high when the link domain leaves reset, the receive side can therefore
-take one word at the last passed edge while the transmit side offers none. No
-word is lost, because the held word waits in the output register for the
-restart.
+A link reset opens the clock gate while a stop request is pending, at the
+fourth edge after the assertion. The ``lnk_tx_valid`` mask stays low in every
+cycle while the request is high. With a request that is high when the link
+domain leaves reset, the enable clears at the same edge at which the receive
+parser becomes ready, so neither side moves a word until the restart. No word
+is lost, because the held word waits in the output register for the restart.
 
 ``rst_por_n`` pulls both signals low as soon as it is asserted, and
 ``rst_link_n`` does the same to ``lnk_rx_ready``. ``lnk_tx_valid`` takes the
@@ -308,9 +310,8 @@ the second case. Such a word is taken exactly once: it leaves the output
 register as at any other edge and is not offered again after the reset. A word
 that is not accepted by then stays in the register and is offered again,
 unchanged, from the second edge after ``rst_link_n`` is released. That is
-normally one edge before ``lnk_rx_ready`` rises, and can be up to two edges
-before it or at the same edge, because the assertion and release synchronizers
-resolve independently. If you do not want a word accepted after
+normally two edges before ``lnk_rx_ready`` rises, and one to three edges before
+it, because the assertion and release synchronizers resolve independently. If you do not want a word accepted after
 you assert ``rst_link_n``, hold ``lnk_tx_ready`` low from the same edge.
 
 Receive words
@@ -403,7 +404,7 @@ nothing else changes.
      - header discarded
    * - payload word outside a packet
      - word discarded, counted for every such word, except while the parser
-       hunts after a link reset
+       hunts after a link or power-on reset
    * - header before the previous packet's payload is complete
      - the unfinished packet is discarded and counted, and the new header
        starts a packet
@@ -417,8 +418,8 @@ nothing else changes.
      - discarded
 
 A ``RUN`` stop while the run state is idle or draining is ignored and is not an
-error. The run state and the bin width rule are checked when the packet's last
-word arrives.
+error. The run state and the bin width rule are checked at the edge at which
+the packet takes effect.
 
 Transmit words
 --------------

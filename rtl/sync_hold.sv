@@ -24,14 +24,15 @@ module sync_hold #(
     .q    (synced)
   );
 
-  // Hold an asserted level until the gated clock passes an edge
+  // Hold an asserted level over the held edges
   // pass is the root gate's enable, which the gate's latch takes before the next edge, so a level that
-  // comes and goes while the gated clock is held is still seen at its first passed edge.
+  // comes and goes while the gated clock is held is still seen at its first passed edge. While the clock
+  // runs nothing is held, and the level arrives as from a plain synchronizer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_q <= 1'b0;
     end else begin
-      held_q <= (synced == ASSERTED) | (held_q & !pass);
+      held_q <= !pass & ((synced == ASSERTED) | held_q);
     end
   end
 
