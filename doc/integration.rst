@@ -198,9 +198,11 @@ Vostok-DCV specification, section Stop handshake.
 ``stop_ack`` and ``core_busy`` are register outputs that your controller must
 synchronize. While ``clk_link`` is held, ``lnk_rx_ready`` and
 ``lnk_tx_valid`` are forced low, so a host on the free-running ``clk_link``
-loses or repeats no word. A domain reset opens its clock gate and clears
-``stop_ack``, and a request that is still high after the reset is taken
-again four cycles later.
+loses or repeats no word. A domain reset opens its clock gate at the fourth
+edge of the free-running clock after the assertion, on a clock edge like any
+other enable change, and ``stop_ack`` falls with that edge. A request that is
+still high after the reset is taken again, and the domain runs three edges
+out of reset before its clock is held (one in the link domain).
 
 The core rule
 -------------
@@ -276,26 +278,20 @@ and ingest words are ignored during an acquisition reset. The full effect of
 each reset is in the Vostok-DCV specification, section What each reset alone
 does.
 
-Three limits bind the reset controller:
+One limit binds the reset controller. ``lnk_tx_valid`` takes ``rst_link_n``
+through its assertion synchronizer, so it stays high for two rising edges of
+``clk_link`` after the assertion, three if the assertion falls inside a setup
+window. A word taken at those edges is taken exactly once and is not offered
+again. If your receiver is reset together with the block's link domain, hold
+``lnk_tx_ready`` low from the assertion, or that word is lost to it. The
+cycle-by-cycle behaviour is in the Vostok-DCV interface specification, section
+Host link, Handshake.
 
-* ``lnk_tx_valid`` takes ``rst_link_n`` through its assertion synchronizer,
-  so it stays high for two rising edges of ``clk_link`` after the assertion,
-  three if the assertion falls inside a setup window. A word taken at those
-  edges is taken exactly once and is not offered again. If your receiver is
-  reset together with the block's link domain, hold ``lnk_tx_ready`` low from
-  the assertion, or that word is lost to it. The cycle-by-cycle behaviour is in
-  the Vostok-DCV interface specification, section Host link, Handshake.
-* Assert ``rst_link_n`` while ``clk_link`` runs, or with ``stop_req_link`` low
-  and the clock restarted. A link reset opens the link clock gate
-  asynchronously, and an assertion next to the gate's latch closing can pass
-  a short clock pulse to the transmit register and the framer, which the link
-  reset keeps.
-* The link run control sees the core, acquisition and gate resets through
-  synchronizers on the gated link clock. Hold such a reset until ``clk_link``
-  has run for the minimum length, counted in running link cycles. A reset
-  that starts and ends while ``clk_link`` is stopped can be missed, and the
-  domain then stays out of the run in progress. Otherwise end the run with a
-  ``RUN`` stop.
+Any domain may be reset, and the acquisition clock stopped, while ``clk_link``
+is held. The link run control takes the resets and the acquisition stop on the
+free-running ``clk_link``, so a run in progress ends with the cause once the
+link clock runs again. The minimum lengths count cycles of the free-running
+clocks.
 
 
 Scan
@@ -659,14 +655,11 @@ around them.
    * - Link reset on a taken word
      - See section Resets. A word taken at the two or three edges after
        ``rst_link_n`` falls is not offered again.
-   * - Link reset while ``clk_link`` is held
-     - See section Resets.
-   * - Domain reset while ``clk_link`` is held
-     - See section Resets.
-   * - Reset order at the crossing write stages
-     - A beat torn by a domain reset is cancelled only if the raw reset
-       reaches the crossing's assertion synchronizer no later than the
-       domain's clears reach its first write stage. Both paths are inside
+   * - Reset order at the crossing write stages and the receive parser
+     - A beat torn by a domain reset, or a receive packet torn by a link
+       reset, is cancelled only if the raw reset reaches the domain's
+       assertion synchronizer no later than the domain's clears reach the
+       first write stage or the parser's capture stage. Both paths are inside
        the block and start at the same pin, so this needs nothing from you.
        The constraints bound the first at 0.30 ns, and the own check
        ``check-reset-order`` times the order at both corners (margin

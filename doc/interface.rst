@@ -216,6 +216,11 @@ extractions travels in the next extraction that is pushed, so drops after the
 last pushed extraction of a run, a malformed extraction among them, are not
 reported.
 
+Start a run only once the front end has answered every ``gate_extract`` of the
+run before. Words of an extraction that arrive after the acquisition side has
+joined the next run are taken as that run's first extraction and shift every
+bin.
+
 
 Host link
 =========
@@ -586,7 +591,7 @@ Status fields
      - 31
      - 0
      - frames discarded as overruns, at a run end, or skipped whole by a drop
-       count
+       count. An open frame that has taken no extraction is not counted
    * - ``frames_incomplete``
      - 31
      - 0
@@ -605,6 +610,11 @@ The counters saturate at 2^31 - 1. The open frame and the deconvolution lost
 to a core reset are not counted, and neither are the core events that were
 still waiting in the core.
 
+A reset or an acquisition stop that begins and ends while ``clk_link`` is held
+still ends the run, at the first edge that the link clock passes after the
+restart, because the link run control takes them on the free-running link
+clock and holds them over the held edges.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 20 72
@@ -617,16 +627,17 @@ still waiting in the core.
      - a ``RUN`` stop packet ends the run
    * - 2
      - ``CORE_RESET``
-     - ``rst_core_n`` is seen during a run
+     - ``rst_core_n`` is asserted during a run
    * - 3
      - ``ACQ_RESET``
-     - ``rst_acq_n`` is seen during a run
+     - ``rst_acq_n`` is asserted during a run
    * - 4
      - ``GATE_RESET``
-     - ``rst_gate_n`` is seen during a run
+     - ``rst_gate_n`` is asserted during a run
    * - 5
      - ``ACQ_STOP``
-     - the acquisition clock is stopped during a run
+     - the acquisition clock is stopped during a run, or a run starts while
+       it is held
    * - 6
      - ``DROP_LIMIT``
      - a beat with a saturated drop count reached the core, after 4,095
@@ -684,14 +695,18 @@ Clock control and gate outputs
 each domain. ``stop_ack`` rises with the first held edge after the request and
 falls with the first passed edge after the request is withdrawn. The
 cycle-by-cycle timing is given in the Vostok-DCV specification, section Stop
-handshake. A domain reset opens the domain's clock gate and clears its
-``stop_ack``, and a request that is still high after the reset is taken again.
+handshake. A domain reset opens the domain's clock gate at the fourth edge of
+its free-running clock after the assertion, or at the fifth if the assertion
+falls in the first flop's setup window, and ``stop_ack`` falls with that
+edge. A request that is still high after the reset is taken again.
 
 ``core_busy`` rises at the edge at which a ``RUN`` start packet takes effect,
 the second rising edge of ``clk_link`` after the edge that accepts its header.
 It falls once the run has drained, after the last spectrum word and the last
-core event of the run have entered the transmit crossing. Do not request a
-core stop while ``core_busy`` is high.
+core event of the run have entered the transmit crossing. Those words and
+events can still wait in the crossing when the next run starts. They are sent
+and consumed as usual, and a ``RUN_END`` among them ends no later run (see
+Crossing beats). Do not request a core stop while ``core_busy`` is high.
 
 ``gate_open`` is high in the open bins of the expanded pattern during a run.
 ``gate_extract`` is a one-cycle pulse for every extraction. Both are low
@@ -765,8 +780,9 @@ An event word holds its code in bits 31:28 and a value in bits 27:0.
      - ``extractions_dropped`` + value
    * - 4
      - ``RUN_END``
-     - cause (6, ``DROP_LIMIT``)
-     - the run ends with that cause
+     - cause (6, ``DROP_LIMIT``) in bits 3:0, run tag in bits 8:4
+     - the run ends with that cause if the tag is that of the run in
+       progress, and otherwise nothing happens
    * - 5
      - ``CORE_RESTART``
      - 0
@@ -786,6 +802,12 @@ which they arose: ``CORE_RESTART``, ``RUN_END``, ``DROPPED``,
 ``FRAME_DONE``. When an event counter reaches 128 or the drop total reaches
 2^27, the frame store stops taking extractions until the events have left. No
 event is lost except to a core reset.
+
+The link run control counts runs modulo 32 and hands the count to the core as
+the run tag, with the other settings. The core puts the tag of its run into
+every ``RUN_END``, so a ``RUN_END`` that is still in the crossing when its run
+has ended never ends the next one. The crossing and its stages hold fewer than
+32 events, so no tag can come round again while an event waits.
 
 
 Where requests meet
@@ -815,10 +837,13 @@ Where requests meet
      - The run ends with ``HOST_STOP``. The open frame is discarded, a
        deconvolution in progress finishes and is sent, and ``core_busy``
        falls once the run has drained.
-   * - several end causes in one link cycle
+   * - several end causes that reach the link run control at the same edge
      - The run ends once and records the first cause in this order: host
        stop, core reset, acquisition reset, gate reset, acquisition stop,
-       ``RUN_END`` from the core.
+       ``RUN_END`` from the core. Causes less than two link cycles apart at
+       the ports (a ``RUN`` stop at the edge that accepts its header, a reset
+       at its assertion, an acquisition stop at the rise of
+       ``stop_ack_acq``) may be recorded either way.
    * - a header before the previous packet is complete
      - The unfinished packet is discarded and counted once, and the header
        starts a new packet.
@@ -836,8 +861,15 @@ Where requests meet
        first ``gate_extract`` comes that much later.
    * - ``READ_STATUS`` during a spectrum packet
      - The status packet is sent after the spectrum packet's trailer.
+   * - a ``READ_STATUS`` and a spectrum header both waiting between packets
+     - The status packet goes first, unless the packet before was also a
+       status packet. Then the spectrum packet goes first. Spectrum and status
+       packets therefore alternate under steady polling, and neither holds
+       the other off.
    * - a second ``READ_STATUS`` before the first is answered
-     - One status packet answers both.
+     - A ``READ_STATUS`` is answered by the first status packet whose header
+       is loaded after the edge at which it takes effect. Requests waiting
+       for the same header share it.
    * - an event consumed while a status packet is sent
      - Whether the packet shows it is free.
    * - a domain or power-on reset against a crossing transfer
@@ -859,10 +891,10 @@ Where requests meet
        later frames are overruns. A very long stop ends in dropped
        extractions and then ``DROP_LIMIT``, as described in Crossing beats.
    * - a stop request against a domain reset
-     - The reset opens the clock gate. A request still high after the reset
-       is taken four cycles later in the core, acquisition and gate domains,
-       and two cycles later in the link domain, whose request synchronizer
-       only the power-on reset clears.
+     - The reset opens the clock gate at the fourth edge after its assertion.
+       A request still high after the reset holds the clock four edges after
+       the domain leaves reset in the core, acquisition and gate domains, and
+       two edges after it in the link domain.
    * - a full extraction FIFO against a new extraction
      - The extraction is dropped and counted, and the next beat carries the
        count.
@@ -873,5 +905,11 @@ Where requests meet
    * - an ingest word outside a run
      - Ignored and not counted.
    * - an acquisition, gate or core reset during a run
-     - The run ends with that reset's cause. See the Vostok-DCV
-       specification, section What each reset alone does.
+     - The run ends with that reset's cause, also when the reset begins and
+       ends while ``clk_link`` is held. See the Vostok-DCV specification,
+       section What each reset alone does.
+   * - a ``RUN`` start soon after an acquisition, gate or core reset
+     - A ``RUN`` start header accepted less than four cycles of the reset
+       domain's clock and two link cycles after ``rst_core_n``, ``rst_acq_n``
+       or ``rst_gate_n`` is released can end the run at once with that
+       reset's cause.
