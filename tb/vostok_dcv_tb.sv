@@ -201,12 +201,14 @@ module vostok_dcv_tb;
   longint rx_accepted = 0;
   bit status_traffic = 1'b0;
   longint next_status_request = 0;
+  int status_gap_min = 250;
+  int status_gap_max = 750;
 
   always @(posedge clk_link) begin
-    // Ask for a status packet every 5 to 15 us while the runs want traffic
+    // Ask for a status packet every 5 to 15 us while the runs want traffic, or as often as a polling host
     if (status_traffic && rx_queue.size() == 0 && link_cycles >= next_status_request) begin
       rx_queue.push_back(header(OP_READ_STATUS, 0));
-      next_status_request = link_cycles + $urandom_range(750, 250);
+      next_status_request = link_cycles + $urandom_range(status_gap_max, status_gap_min);
     end
 
     if (lnk_rx_valid && lnk_rx_ready) begin
@@ -232,6 +234,9 @@ module vostok_dcv_tb;
   int stall_left = 0;
   bit hold_before_last = 1'b0;
   event held_on_last;
+  int hold_pair = -1;
+  int hold_words = 0;
+  event held_in_packet;
 
   int parse_state = PARSE_HEADER;
   int parse_index = 0;
@@ -521,6 +526,14 @@ module vostok_dcv_tb;
       lnk_tx_ready <= 1'b0;
       ->held_on_last;
     end
+
+    // Hold ready low once a given number of words of one pair has been taken
+    if (hold_pair >= 0 && parse_state == PARSE_SPECTRUM && packet_pair == hold_pair && parse_index == hold_words) begin
+      hold_pair = -1;
+      ready_mode = READY_HELD;
+      lnk_tx_ready <= 1'b0;
+      ->held_in_packet;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -775,6 +788,43 @@ module vostok_dcv_tb;
     endcase
   endfunction
 
+  // Stop acknowledges on their own clock edges
+  // stop_ack is cleared by the same stop controller step that sets the root gate's enable (u_cg_<domain>), and the
+  // bench watches it because it must stay on the ports to run on the netlists. An acknowledge that moves between
+  // rising edges of its free-running clock shows an enable that does too, which can clip a clock pulse.
+  real rise_time[4] = '{default: -1.0};
+
+  always @(posedge clk_core)
+    rise_time[CORE] = $realtime;
+
+  always @(posedge clk_acq)
+    rise_time[ACQ] = $realtime;
+
+  always @(posedge clk_gate)
+    rise_time[GATE] = $realtime;
+
+  always @(posedge clk_link)
+    rise_time[LINK] = $realtime;
+
+  function automatic void check_ack_edge(int domain);
+    if (checks_on && $realtime != rise_time[domain])
+      fail($sformatf("stop_ack_%s %s %0.3f ns after a rising edge of clk_%s, between clock edges: the enable of u_cg_%s changes off the clock",
+                     domain_name(domain), choose(stop_ack(domain), "rose", "fell"), $realtime - rise_time[domain],
+                     domain_name(domain), domain_name(domain)));
+  endfunction
+
+  always @(stop_ack_core)
+    check_ack_edge(CORE);
+
+  always @(stop_ack_acq)
+    check_ack_edge(ACQ);
+
+  always @(stop_ack_gate)
+    check_ack_edge(GATE);
+
+  always @(stop_ack_link)
+    check_ack_edge(LINK);
+
   // The runs change resets and stop requests only through this process, because the design's
   // combinational logic does not see a change of an input made inside a class task.
   logic [3:0] stop_request = '0;
@@ -976,6 +1026,25 @@ module vostok_dcv_tb;
 
   always @(posedge core_busy)
     busy_rise_cycle = link_cycles;
+
+  real busy_fall_time = 0.0;
+
+  always @(negedge core_busy)
+    busy_fall_time = $realtime;
+
+  // Status polling stretch and the frames due in it
+  // A one-iteration frame keeps the deconvolver about three 50.4 us frame periods, and its four spectrum packets
+  // need about 121 us of the link, so a frame is due at least every fourth frame period (201.6 us) even when a
+  // status packet follows every spectrum packet.
+  localparam int POLL_US = 420;
+  localparam int POLL_FRAMES = 2;
+
+  // Run end after a link stop
+  // The link takes an end cause through a two-flop synchronizer into its run state, three passed link edges
+  // from the fall of stop_ack_link, and the sequencer follows run_gate through a synchronizer and clears its
+  // registered outputs on the third gate edge. That is at most 3 x 20 + 4 x 25 = 160 ns with a gate cycle of
+  // phase, and the bound leaves room for one more synchronizer stage.
+  localparam real LINK_END_BOUND_NS = 300.0;
 
   // ---------------------------------------------------------------------------
   // Timed steps and runs, as class tasks so that each is compiled once
@@ -1218,6 +1287,14 @@ module vostok_dcv_tb;
       if (gate_running)
         fail($sformatf("%s: the gate sequencer still runs after the run ended", label));
       gate_running = 1'b0;
+    endtask
+
+    static task wait_busy_low(string label, int timeout_us);
+      longint limit = link_cycles + 50 * timeout_us;
+      while (core_busy && link_cycles < limit)
+        @(posedge clk_link);
+      if (core_busy)
+        fail($sformatf("%s: core_busy still high %0d us after the run end", label, timeout_us));
     endtask
 
     static task stop_run(string label);
@@ -1802,6 +1879,54 @@ module vostok_dcv_tb;
       note($sformatf("R7: 40 link reset phases, %0d words taken while rst_link_n was low", reset_words));
     endtask
 
+    // Wait for a stop request that is still high after a reset to be taken again
+    static task wait_stop_taken(int domain, string label);
+      int count = 0;
+      while (!stop_ack(domain) && count < 20) begin
+        rising_edge(domain);
+        count++;
+        falling_edge(domain);
+      end
+      if (!stop_ack(domain))
+        fail($sformatf("%s: stop_req_%s still high but stop_ack_%s low 20 cycles after the reset", label,
+                       domain_name(domain), domain_name(domain)));
+    endtask
+
+    // Each reset between clock edges while a stop request holds its domain's clock
+    // A domain reset opens the root clock gate, and it must do so on a clock edge.
+    static task resets_on_held_clocks();
+      string label;
+      for (int domain = CORE; domain <= LINK; domain++) begin
+        label = $sformatf("%s with clk_%s held", reset_name(domain), domain_name(domain));
+        random_phase(domain);
+        change_stop(domain, 1'b1);
+        random_phase(domain);
+        pulse_reset(domain, reset_minimum(domain));
+        wait_stop_taken(domain, label);
+        random_phase(domain);
+        change_stop(domain, 1'b0);
+        note($sformatf("%s: clock held again after the reset and restarted", label));
+      end
+      check_status("domain resets with their clocks held", STATE_IDLE, -1, 0, 0, 0, 0, 0);
+
+      // Hold every clock, then the power-on reset
+      for (int domain = CORE; domain <= LINK; domain++) begin
+        random_phase(domain);
+        change_stop(domain, 1'b1);
+      end
+      random_phase(GATE);
+      pulse_reset(POR, reset_minimum(POR));
+      for (int domain = CORE; domain <= LINK; domain++)
+        wait_stop_taken(domain, "rst_por_n with every clock held");
+      for (int domain = CORE; domain <= LINK; domain++) begin
+        random_phase(domain);
+        change_stop(domain, 1'b0);
+      end
+      cycles(LINK, 10);
+      check_status("rst_por_n with every clock held", STATE_IDLE, CAUSE_POR, 0, 0, 0, 0, 0);
+      configure(quick_config(1));
+    endtask
+
     static task min_resets();
       int order[$];
       power_on();
@@ -1941,11 +2066,54 @@ module vostok_dcv_tb;
         end
       end
 
+      resets_on_held_clocks();
       frame_run("run after the reset sweeps");
     endtask
 
     // -------------------------------------------------------------------------
     // config
+
+    // Check one status packet taken while the host polls
+    static function void check_polled_status(logic [20:0][31:0] words);
+      if (int'(words[0][1:0]) != STATE_RUNNING || words[0][31:9] != '0 || words[0][3:2] != '0)
+        fail($sformatf("status polling: status word 0 is 0x%08h, expected run state %0d and no other bits",
+                       words[0], STATE_RUNNING));
+      for (int index = 7; index < STATUS_WORDS; index++)
+        if (words[index] != status_config_word(settings, index))
+          fail($sformatf("status polling: status word %0d is 0x%08h, expected 0x%08h", index, words[index],
+                         status_config_word(settings, index)));
+    endfunction
+
+    // Offer READ_STATUS every 4 to 44 link cycles and count the frames that still arrive
+    // A status packet goes only between packets, so requests at this rate are always waiting when one ends.
+    static task poll_status(int stretch_us, int frames_due);
+      int frames_before = frames_done.size();
+      int packets_before = status_packets;
+      longint limit = link_cycles + 50 * stretch_us;
+      status_queue.delete();
+      status_gap_min = 4;
+      status_gap_max = 44;
+      next_status_request = link_cycles;
+      status_traffic = 1'b1;
+      while (link_cycles < limit) begin
+        @(posedge clk_link);
+        while (status_queue.size() > 0)
+          check_polled_status(status_queue.pop_front());
+      end
+      status_traffic = 1'b0;
+      status_gap_min = 250;
+      status_gap_max = 750;
+      send_all();
+      settle_status();
+      while (status_queue.size() > 0)
+        check_polled_status(status_queue.pop_front());
+
+      note($sformatf("status polling: %0d status packets and %0d frames in %0d us", status_packets - packets_before,
+                     frames_done.size() - frames_before, stretch_us));
+      if (frames_done.size() - frames_before < frames_due)
+        fail($sformatf("status polling: %0d frames sent in %0d us of READ_STATUS every 4 to 44 link cycles, expected at least %0d",
+                       frames_done.size() - frames_before, stretch_us, frames_due));
+    endtask
 
     static task config_packets_run();
       config_t changed;
@@ -2062,6 +2230,7 @@ module vostok_dcv_tb;
           fail($sformatf("status during a spectrum: run state %0d", last_status[0][1:0]));
       end
       wait_frames(1);
+      poll_status(POLL_US, POLL_FRAMES);
       wait_mid_frame(16);
       stop_run("status during a spectrum");
       check_run_end("status during a spectrum", CAUSE_HOST_STOP, 0);
@@ -2254,6 +2423,85 @@ module vostok_dcv_tb;
       set_stop(CORE, 1'b0);
     endtask
 
+    // Check that a run ends with its cause soon after the link clock runs again
+    static task expect_end_after_link(string label, int cause, bit gate_visible, real resumed);
+      int extractions = 0;
+      int state;
+      bit received;
+
+      // Count extraction pulses after the bound
+      if (gate_visible) begin
+        if ($realtime < resumed + LINK_END_BOUND_NS)
+          #(resumed + LINK_END_BOUND_NS - $realtime);
+        repeat (40) begin
+          @(posedge clk_gate);
+          extractions += int'(gate_extract);
+        end
+        if (extractions > 0)
+          fail($sformatf("%s: %0d extractions on gate_extract from %0.0f ns to 1.3 us after stop_ack_link fell, so the run did not end",
+                         label, extractions, LINK_END_BOUND_NS));
+      end
+
+      // Read the run state and cause
+      read_status(last_status, received);
+      state = int'(last_status[0][1:0]);
+      if (received && (state == STATE_RUNNING || state == STATE_STARTING || int'(last_status[0][7:4]) != cause)) begin
+        fail($sformatf("%s: status after the link ran again shows run state %0d and end cause %s, expected the run ended with %s",
+                       label, state, cause_name(int'(last_status[0][7:4])), cause_name(cause)));
+        stop_run(label);
+        check_status(label, STATE_IDLE, -1, -1, -1, -1, -1, 0);
+        return;
+      end
+      wait_idle(label);
+      check_status(label, STATE_IDLE, cause, frames_done.size(), -1, 0, 0, 0);
+      note($sformatf("%s: run ended with %s once the link ran again, %0d frame(s) sent", label, cause_name(cause),
+                     frames_done.size()));
+    endtask
+
+    // Time when the last stop_ack_link fell, from the falling edge after it that change_stop returns on
+    static function real link_resumed();
+      return $realtime - period_link / 2.0;
+    endfunction
+
+    // An acquisition stop, or a domain reset, that begins and ends while the link clock is held
+    static task events_in_link_stop();
+      string label;
+
+      // Acquisition stop inside a link stop, with frames flowing
+      label = "acquisition stop inside a link stop";
+      start_run();
+      wait_extractions(frame_size + 20);
+      gate_end_allowed = 1'b1;
+      random_phase(LINK);
+      change_stop(LINK, 1'b1);
+      #($urandom_range(2000));
+      random_phase(ACQ);
+      change_stop(ACQ, 1'b1);
+      #($urandom_range(5000));
+      random_phase(ACQ);
+      change_stop(ACQ, 1'b0);
+      #($urandom_range(5000));
+      random_phase(LINK);
+      change_stop(LINK, 1'b0);
+      expect_end_after_link(label, CAUSE_ACQ_STOP, 1'b1, link_resumed());
+
+      // Core, acquisition and gate resets at their minimum length inside a link stop
+      for (int which = CORE; which <= GATE; which++) begin
+        label = $sformatf("%s inside a link stop", reset_name(which));
+        start_run();
+        wait_extractions(20 + $urandom_range(100));
+        random_phase(LINK);
+        change_stop(LINK, 1'b1);
+        #($urandom_range(2000));
+        random_phase(which);
+        pulse_reset(which, reset_minimum(which));
+        #($urandom_range(5000));
+        random_phase(LINK);
+        change_stop(LINK, 1'b0);
+        expect_end_after_link(label, reset_cause(which), which != GATE, link_resumed());
+      end
+    endtask
+
     static task acq_stop();
       power_on();
       configure(quick_config(1));
@@ -2266,6 +2514,7 @@ module vostok_dcv_tb;
       wait_idle("C3");
       check_run_end("C3: acquisition stop", CAUSE_ACQ_STOP, 0);
       frame_run("C3: run after the acquisition stop");
+      events_in_link_stop();
 
       // R6: acquisition reset in mid-frame ends the run
       start_run();
@@ -2309,6 +2558,82 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("C1");
       check_run_end("C1: link stops", CAUSE_HOST_STOP, 0);
+    endtask
+
+    // A RUN_END left in the transmit FIFO by an ended run, then the next run
+    // The host holds lnk_tx_ready low 12 words before the end of a pair 3 packet, so that the spectrum words and the
+    // events of a DROP_LIMIT end, four of them, fill the 16-entry FIFO and no event waits in the core.
+    static task stale_run_end(string label);
+      int position;
+      int old_frames;
+      real resumed;
+
+      // Hold the host partway through the last pair of a frame
+      start_run();
+      hold_words = SPECTRUM_WORDS - 12;
+      hold_pair = PAIRS - 1;
+      @(held_in_packet);
+      note($sformatf("%s: host holds lnk_tx_ready low after %0d words of frame %0d pair %0d", label, hold_words,
+                     packet_frame, packet_pair));
+
+      // Send a malformed extraction; the next beat carries the saturated drop count
+      position = ext_data.size() + 1;
+      malformed_at[position] = 1;
+      wait_extractions(position + 1);
+      fe_hold_at = -1;
+      #(22000.0);
+
+      // Stop the run while the transmit FIFO still holds its words and events
+      gate_end_allowed = 1'b1;
+      send(header(OP_RUN, 0));
+      send_all();
+      wait_busy_low(label, 200);
+      run_logging = 1'b0;
+      gate_armed = 1'b0;
+      malformed_at.delete();
+      note($sformatf("%s: run stopped, core_busy low with the host still held", label));
+
+      // Start the next run, then let the host take the rest of the old packet
+      start_run();
+      #(3700.0);
+      gate_end_allowed = 1'b1;
+      ready_mode = READY_ALWAYS;
+      @(posedge clk_link);
+      resumed = $realtime;
+      while (parse_state != PARSE_HEADER && $realtime < resumed + 2000.0)
+        @(posedge clk_link);
+      if (parse_state != PARSE_HEADER)
+        fail($sformatf("%s: the held spectrum packet did not end within 2 us of lnk_tx_ready rising", label));
+
+      // Count the old frame apart from the new run's
+      old_frames = frames_done.size();
+      frames_done.delete();
+      frames_done_incomplete = 0;
+      open_frame = -1;
+      next_pair = 0;
+      next_frame_min = 0;
+
+      // Check that the new run still goes 10 us on
+      #(10000.0);
+      if (!core_busy)
+        fail($sformatf("%s: core_busy fell %0.0f ns after lnk_tx_ready rose, so the old RUN_END ended the new run",
+                       label, busy_fall_time - resumed));
+      else if (!gate_running)
+        fail($sformatf("%s: the gate sequencer left the new run within 10 us of lnk_tx_ready rising", label));
+      gate_end_allowed = 1'b0;
+      check_status($sformatf("%s, new run", label), STATE_RUNNING, CAUSE_HOST_STOP, old_frames, -1, 0, 4095, 0);
+      if (!core_busy) begin
+        wait_idle(label);
+        return;
+      end
+
+      // Let frames of the new run arrive against the model, then end it from the host
+      wait_frames(1);
+      wait_mid_frame(16);
+      stop_run(label);
+      check_status($sformatf("%s, end of the new run", label), STATE_IDLE, CAUSE_HOST_STOP, frames_done.size(), -1, 0,
+                   0, 0);
+      note($sformatf("%s: new run sent %0d frame(s) and ended with HOST_STOP", label, frames_done.size()));
     endtask
 
     static task between_runs();
@@ -2356,7 +2681,7 @@ module vostok_dcv_tb;
       zero_window = 1'b0;
       check_status("core reset in a gap", STATE_IDLE, CAUSE_CORE_RESET, 0, -1, 0, -1, 0);
       note($sformatf("core reset in a gap: %0d extractions dropped before it", counter_delta(4)));
-      frame_run("run after a core reset in a gap");
+      stale_run_end("RUN_END left by the run before");
     endtask
 
     // -------------------------------------------------------------------------
