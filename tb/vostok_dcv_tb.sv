@@ -2466,6 +2466,8 @@ module vostok_dcv_tb;
     // An acquisition stop, or a domain reset, that begins and ends while the link clock is held
     static task events_in_link_stop();
       string label;
+      int position;
+      int gap_percent;
 
       // Acquisition stop inside a link stop, with frames flowing
       label = "acquisition stop inside a link stop";
@@ -2500,6 +2502,52 @@ module vostok_dcv_tb;
         change_stop(LINK, 1'b0);
         expect_end_after_link(label, reset_cause(which), which != GATE, link_resumed());
       end
+
+      // Acquisition reset on a held beat
+      // The stop is timed so that the beat after a malformed extraction waits in the extraction FIFO's second
+      // write stage while clk_acq is held. The reset must cancel it at the first passed edge, or its saturated
+      // drop count reaches the core, which the held link keeps in the run, and adds 4,095 to extractions_dropped.
+      label = "rst_acq_n on a beat held in the second write stage";
+      start_run();
+
+      // Send a malformed extraction and let the front end hold after it
+      position = ext_data.size() + 4;
+      malformed_at[position] = 1;
+      wait_extractions(position + 2);
+      while (!(fe_started == fe_hold_at && fe_word < 0))
+        @(posedge clk_acq);
+
+      // Hold the link, so that the run cannot end
+      random_phase(LINK);
+      change_stop(LINK, 1'b1);
+
+      // Release the front end with no idle cycles between words
+      gap_percent = fe_gap_percent;
+      fe_gap_percent = 0;
+      falling_edge(ACQ);
+      fe_hold_at = -1;
+
+      // Request the stop half a cycle before the last word is driven
+      // The word is sampled at the second edge after the request, and its beat moves into the second stage at
+      // the third, the last edge that the gate passes.
+      cycles(ACQ, 3);
+      falling_edge(ACQ);
+      change_stop(ACQ, 1'b1);
+      note($sformatf("%s: beat with drop count 4095 held in the write stages", label));
+
+      // Reset the acquisition domain while its clock is held
+      pulse_reset(ACQ, reset_minimum(ACQ));
+      wait_stop_taken(ACQ, label);
+      random_phase(ACQ);
+      change_stop(ACQ, 1'b0);
+      fe_gap_percent = gap_percent;
+
+      // Give the core time to pop a written beat, then let the run end
+      #(1000.0);
+      random_phase(LINK);
+      change_stop(LINK, 1'b0);
+      expect_end_after_link(label, CAUSE_ACQ_RESET, 1'b1, link_resumed());
+      malformed_at.delete();
     endtask
 
     static task acq_stop();
