@@ -50,40 +50,90 @@ proc arrivals {pin corner} {
 }
 
 # Collect the arrival at every register clock pin
-# Memories are reported apart, because the tree builder balances them on a macro tree of their own.
-set registers {}
-set memories {}
+# The memories are sinks of their domain and are judged with its registers. Their clock pins are also
+# kept apart, because the tree builder balances them on a macro tree of its own and the records quote
+# them separately.
+set arrivals {registers {} memories {}}
+set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  set inst [$pin instance]
-  set kind [expr {[string match RM_IHPSG13_* [[$inst cell] name]] ? "memories" : "registers"}]
-  dict for {clock time} [arrivals $pin $corner] {
-    dict lappend $kind $clock $time
+  set kind [expr {[string match RM_IHPSG13_* [[[$pin instance] cell] name]] ? "memories" : "registers"}]
+  set found [arrivals $pin $corner]
+  if {[dict size $found] == 0} {
+    incr unclocked
+    puts "No propagated arrival at [get_full_name $pin]"
+  }
+  dict for {clock time} $found {
+    dict update arrivals $kind pins {
+      dict lappend pins $clock $time
+    }
   }
 }
 
-# Judge each clock
+# Check that every memory clock pin was collected
+set memory_pins 0
+foreach inst [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      incr memory_pins
+    }
+  }
+}
+set memory_arrivals 0
+dict for {clock times} [dict get $arrivals memories] {
+  incr memory_arrivals [llength $times]
+}
+puts "Memory clock pins: $memory_pins in the netlist, $memory_arrivals with a propagated arrival"
+
+# Earliest, latest and spread of arrivals in ns
+proc spread {times} {
+  set low [expr {[tcl::mathfunc::min {*}$times] * 1e9}]
+  set high [expr {[tcl::mathfunc::max {*}$times] * 1e9}]
+  return [list $low $high [expr {$high - $low}]]
+}
+
+# Judge each clock over its registers and memories
 puts "Clock tree of $stage at the $corner corner, $parasitics"
 set failures 0
-foreach clock [lsort [dict keys $registers]] {
-  set times [dict get $registers $clock]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  set skew [expr {($high - $low) * 1e9}]
-  set insertion [expr {$high * 1e9}]
+set registers [dict get $arrivals registers]
+set memories [dict get $arrivals memories]
+set clocks [lsort -unique [concat [dict keys $registers] [dict keys $memories]]]
+foreach clock $clocks {
+  set register_times [expr {[dict exists $registers $clock] ? [dict get $registers $clock] : {}}]
+  set memory_times [expr {[dict exists $memories $clock] ? [dict get $memories $clock] : {}}]
+  lassign [spread [concat $register_times $memory_times]] low insertion skew
   set verdict [expr {$skew <= $skew_limit && $insertion <= $insertion_limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failures
   }
-  puts [format "%s %-9s %5d registers  skew %.3f ns (limit %.2f)  insertion %.3f ns (limit %.2f)  earliest %.3f ns" \
-    $verdict $clock [llength $times] $skew $skew_limit $insertion $insertion_limit [expr {$low * 1e9}]]
-  if {[dict exists $memories $clock]} {
-    set times [dict get $memories $clock]
-    puts [format "     %-9s %5d memories   arrival %.3f to %.3f ns" $clock [llength $times] \
-      [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}]]
+  puts [format "%s %-9s %5d sinks      skew %.3f ns (limit %.2f)  insertion %.3f ns (limit %.2f)  earliest %.3f ns" \
+    $verdict $clock [expr {[llength $register_times] + [llength $memory_times]}] $skew $skew_limit \
+    $insertion $insertion_limit $low]
+
+  # Print the registers and memories apart
+  set line [format "     %-9s %5d registers" $clock [llength $register_times]]
+  if {[llength $register_times] > 0} {
+    lassign [spread $register_times] low high skew
+    append line [format "  skew %.3f ns  insertion %.3f ns  earliest %.3f ns" $skew $high $low]
   }
+  append line [format ", %d memories" [llength $memory_times]]
+  if {[llength $memory_times] > 0} {
+    lassign [spread $memory_times] low high
+    append line [format "  arrival %.3f to %.3f ns" $low $high]
+  }
+  puts $line
 }
-if {[dict size $registers] == 0} {
+
+# Fail on sinks that could not be judged
+if {[llength $clocks] == 0} {
   puts "FAIL no register clock pin has a propagated arrival at the $corner corner"
+  incr failures
+}
+if {$unclocked > 0} {
+  puts "FAIL $unclocked clock pins without a propagated arrival at the $corner corner"
+  incr failures
+}
+if {$memory_pins == 0 || $memory_arrivals != $memory_pins} {
+  puts "FAIL $memory_arrivals memory clock pin arrivals for $memory_pins memory clock pins"
   incr failures
 }
 
