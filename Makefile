@@ -199,9 +199,12 @@ check-crossing-resets:
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(NETLIST)
 
+# Both corners run even when the first fails, so that every order is reported
 check-reset-order:
-	CORNER=slow ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef $(RESET_ORDER)
-	CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef $(RESET_ORDER)
+	@status=0; \
+	CORNER=slow ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/slow_1p08V_125C.spef $(RESET_ORDER) || status=1; \
+	CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef $(RESET_ORDER) || status=1; \
+	exit $$status
 
 check-current-density:
 	python3 scripts/check_current_density.py --ir-dir $(IR_DIR) --odb $(FINAL)/6_final.odb
@@ -254,9 +257,30 @@ check-current-density-planted:
 	python3 scripts/check_current_density.py --ir-dir tests/cases/current_density_planted \
 	  --odb $(FINAL)/6_final.odb; test $$? -eq 1
 
+# Each plant must fail the check and move the order of the reset that it names to missed
+# The run without a plant gives each reset's own line, because an order that the design already misses
+# would fail the check whether the plant took effect or not.
+RESET_ORDER_PLANTS = reset_order_late_synchronizer:rst_acq_n reset_order_late_capture_clock:rst_link_n
 check-reset-order-planted:
-	CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef \
-	  PLANTED=tests/cases/reset_order_late_synchronizer.tcl $(RESET_ORDER); test $$? -eq 1
+	mkdir -p build/reset_order_planted
+	-CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef $(RESET_ORDER) \
+	  > build/reset_order_planted/none.log 2>&1
+	@status=0; \
+	for plant in $(RESET_ORDER_PLANTS); do \
+	  fault=$${plant%%:*}; reset=$${plant#*:}; log=build/reset_order_planted/$$fault.log; \
+	  CORNER=fast ODB=$(FINAL)/6_final.odb SPEF=$(SPEF_DIR)/fast_1p32V_m40C.spef \
+	    PLANTED=tests/cases/$$fault.tcl $(RESET_ORDER) > $$log 2>&1; result=$$?; \
+	  clean=$$(grep -E "^ORDER fast +$$reset " build/reset_order_planted/none.log); \
+	  planted=$$(grep -E "^ORDER fast +$$reset " $$log); \
+	  echo "Without plant: $$clean"; \
+	  if test $$result -eq 1 && test -n "$$clean" && test "$$planted" != "$$clean" && \
+	     echo "$$planted" | grep -q " MISSED$$"; then \
+	    echo "CAUGHT $$fault: $$planted"; \
+	  else \
+	    echo "NOT CAUGHT $$fault on $$reset, exit status $$result, see $$log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_clean.v --work build/r7
