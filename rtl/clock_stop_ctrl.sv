@@ -30,8 +30,8 @@ module clock_stop_ctrl #(
   );
 
   // Hold the gate open after a reset
-  // The gate stays open for HOLD_EDGES edges after the assertion synchronizer releases. Three let a domain
-  // run three edges out of reset before a request that is still high holds its clock.
+  // The gate stays open for HOLD_EDGES edges after the assertion synchronizer releases, so a domain runs
+  // about as many edges out of reset before a request that is still high holds its clock.
   always_ff @(posedge clk) begin
     reset_hold_q[0] <= !rst_assert_n;
     for (int stage = 1; stage < HOLD_EDGES; stage++) begin

@@ -69,7 +69,6 @@ module core_ctrl
   logic                           event_clk;
   logic [RUN_TAG_WIDTH-1:0]       run_tag;
 
-  logic                           restart_pending;
   logic                           run_end_pending;
   logic                           drop_pending;
   logic [27:0]                    drop_total;
@@ -83,7 +82,6 @@ module core_ctrl
   logic [31:0]                    event_word;
   logic                           event_load;
   logic [31:0]                    event_next;
-  logic                           take_restart;
   logic                           take_run_end;
   logic                           take_drop;
   logic                           event_send;
@@ -201,15 +199,11 @@ module core_ctrl
   // Select the next event
   // A fixed order starves no source, because the throttle below bounds every queue.
   always_comb begin
-    take_restart = 1'b0;
     take_run_end = 1'b0;
     take_drop = 1'b0;
     count_take = '0;
     event_next = '0;
-    if (restart_pending) begin
-      take_restart = 1'b1;
-      event_next = {EVENT_CORE_RESTART, 28'd0};
-    end else if (run_end_pending) begin
+    if (run_end_pending) begin
       take_run_end = 1'b1;
       event_next = {EVENT_RUN_END, (24 - RUN_TAG_WIDTH)'(0), run_tag, CAUSE_DROP_LIMIT};
     end else if (drop_pending) begin
@@ -232,25 +226,19 @@ module core_ctrl
       event_next = {EVENT_FRAME_DONE, 28'd0};
     end
     if (event_valid) begin
-      take_restart = 1'b0;
       take_run_end = 1'b0;
       take_drop = 1'b0;
       count_take = '0;
     end
   end
 
-  assign event_load = take_restart | take_run_end | take_drop | (count_take != '0);
+  assign event_load = take_run_end | take_drop | (count_take != '0);
 
   // Hold the single-event flags and the drop total
-  // The restart flag resets high, so exactly one restart event follows every core reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_pending <= 1'b1;
       run_end_pending <= 1'b0;
     end else begin
-      if (take_restart) begin
-        restart_pending <= 1'b0;
-      end
       if (drop_limit) begin
         run_end_pending <= 1'b1;
       end else if (take_run_end) begin
@@ -292,9 +280,12 @@ module core_ctrl
   end
 
   // Register the selected event
+  // The register resets to the restart event, so exactly one restart event follows every core reset, and it
+  // is pushed at the first edge out of reset. It then clears the transmit FIFO's write stages within the
+  // edges that a held core clock passes after a reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_valid <= 1'b0;
+      event_valid <= 1'b1;
     end else if (event_load) begin
       event_valid <= 1'b1;
     end else if (event_send) begin
@@ -311,7 +302,7 @@ module core_ctrl
 
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_word <= '0;
+      event_word <= {EVENT_CORE_RESTART, 28'd0};
     end else if (event_load) begin
       event_word <= event_next;
     end
@@ -337,7 +328,7 @@ module core_ctrl
     if (!rst_n) begin
       core_active <= 1'b0;
     end else begin
-      core_active <= in_run | starting | store_busy | deconv_busy | event_valid | restart_pending
+      core_active <= in_run | starting | store_busy | deconv_busy | event_valid
                    | run_end_pending | drop_pending | (count_nonzero != '0);
     end
   end

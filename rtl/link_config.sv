@@ -64,6 +64,8 @@ module link_config
   logic                      core_busy_q;
   logic [3:0]                cause_q;
   logic [RUN_TAG_WIDTH-1:0]  run_tag_q;
+  logic                      ack_acq_q;
+  logic                      acq_left;
 
   logic [ELEMENTS-1:0]       sequence_q;
   logic [15:0]               bin_width_q;
@@ -292,6 +294,12 @@ module link_config
   assign run_end_event = event_valid & (event_code == EVENT_RUN_END)
                          & (event_value[4 +: RUN_TAG_WIDTH] == run_tag_q);
 
+  // Note an acquisition side that has left the run
+  // It leaves on its own clock after a stop, and its acknowledge stays low, so a stop too short for the
+  // acknowledge synchronizer still ends the run. Two low samples let a reset's status, which changes with
+  // the acknowledge, arrive first.
+  assign acq_left = ((state_q == START_GATE) | (state_q == RUNNING)) & !ack_acq & !ack_acq_q;
+
   always_comb begin
     end_cause = 4'd0;
     if (host_stop) begin
@@ -302,7 +310,7 @@ module link_config
       end_cause = CAUSE_ACQ_RESET;
     end else if (!gate_released) begin
       end_cause = CAUSE_GATE_RESET;
-    end else if (acq_stop_ack) begin
+    end else if (acq_stop_ack | acq_left) begin
       end_cause = CAUSE_ACQ_STOP;
     end else if (run_end_event) begin
       end_cause = event_value[3:0];
@@ -310,7 +318,7 @@ module link_config
   end
 
   assign end_run = active & (host_stop | !core_released | !acq_released | !gate_released
-                             | acq_stop_ack | run_end_event);
+                             | acq_stop_ack | acq_left | run_end_event);
 
   // Step the run state
   always_comb begin
@@ -361,7 +369,12 @@ module link_config
       core_busy_q <= 1'b0;
       cause_q <= CAUSE_POR;
       run_tag_q <= '0;
+      ack_acq_q <= 1'b0;
     end else begin
+      ack_acq_q <= ack_acq;
+      if (start) begin
+        run_tag_q <= run_tag_q + 1'b1;
+      end
       state_q <= state_next;
       run_core_q <= ((state_next == START_CORE) & !expanding_q) | (state_next == START_ACQ)
                     | (state_next == START_GATE) | (state_next == RUNNING);
@@ -370,7 +383,6 @@ module link_config
       core_busy_q <= (state_next != IDLE);
       if (end_run) begin
         cause_q <= end_cause;
-        run_tag_q <= run_tag_q + 1'b1;
       end
     end
   end

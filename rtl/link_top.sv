@@ -7,6 +7,7 @@ module link_top
   input  logic                      rst_n,
   input  logic                      test_mode,
   input  logic                      rst_assert_n,
+  input  logic                      rst_domain_n,
   input  logic                      por_n,
   input  logic                      clk_en,
   input  logic                      port_en,
@@ -62,12 +63,25 @@ module link_top
   logic        status_request;
   logic [4:0]  status_select;
   logic [30:0] status_word;
+  logic        parser_meta_n;
+  logic        parser_sync_n;
+  logic        parser_assert_n;
+
+  // Synchronize the reset's assertion on the gated clock for the parser
+  // The parser's cancel counts passed edges, so a packet finished at the last edge before a link stop
+  // still takes effect when the link reset comes while the clock is held.
+  always_ff @(posedge clk) begin
+    parser_meta_n <= rst_domain_n;
+    parser_sync_n <= parser_meta_n;
+  end
+
+  assign parser_assert_n = parser_sync_n | test_mode;
 
   link_rx_parser u_rx_parser (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_mode     (test_mode),
-    .rst_assert_n  (rst_assert_n),
+    .rst_assert_n  (parser_assert_n),
     .clk_en        (clk_en),
     .lnk_rx_data   (lnk_rx_data),
     .lnk_rx_valid  (lnk_rx_valid),

@@ -464,6 +464,7 @@ module vostok_dcv
     .rst_n         (rst_link_sync_n),
     .test_mode     (test_mode),
     .rst_assert_n  (link_assert_n),
+    .rst_domain_n  (rst_link_n & rst_por_n),
     .por_n         (por_link_n),
     .clk_en        (clk_en_link),
     .port_en       (port_en_link),
