@@ -39,7 +39,8 @@ set_max_delay $reset_order -from [get_ports rst_acq_n] -to [get_pins {u_rst_acq/
 set_max_delay $reset_order -from [get_ports rst_core_n] -to [get_pins {u_rst_core/assert_meta_n*/D}]
 
 # Link reset ahead of its clears at the receive parser's capture stage
-set_max_delay $reset_order -from [get_ports rst_link_n] -to [get_pins {u_rst_link/assert_meta_n*/D}]
+# The parser's cancel comes from its own assertion synchronizer on the gated link clock.
+set_max_delay $reset_order -from [get_ports rst_link_n] -to [get_pins {u_link/parser_meta_n*/D}]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -48,13 +48,14 @@ proc worst_slack {delay port pins} {
 }
 
 # Stages that a torn transfer must not pass
-# Each entry is the reset port, its synchronizer, the stage and the patterns of the stage's data pins.
-# Synthesis names the receive parser's payload_q after the output that it drives, so its flip-flops are
+# Each entry is the reset port, the data pin of the first flip-flop of the assertion synchronizer that
+# cancels the stage, the stage and the patterns of the stage's data pins. The receive parser's cancel
+# comes from its own synchronizer on the gated link clock. Synthesis names the receive parser's payload_q after the output that it drives, so its flip-flops are
 # commit_payload*. The parser's commit_opcode* flip-flops are the second stage and stay out.
 set stages {
-  rst_acq_n  u_rst_acq  "write stage"   {u_ext_fifo/push_stage1*/D u_ext_fifo/data_stage1*/D}
-  rst_core_n u_rst_core "write stage"   {u_tx_fifo/push_stage1*/D u_tx_fifo/data_stage1*/D}
-  rst_link_n u_rst_link "capture stage" {
+  rst_acq_n  u_rst_acq/assert_meta_n*/D "write stage"   {u_ext_fifo/push_stage1*/D u_ext_fifo/data_stage1*/D}
+  rst_core_n u_rst_core/assert_meta_n*/D "write stage"   {u_tx_fifo/push_stage1*/D u_tx_fifo/data_stage1*/D}
+  rst_link_n u_link/parser_meta_n*/D     "capture stage" {
     u_link/u_rx_parser/complete_q*/D
     u_link/u_rx_parser/errors_q*/D
     u_link/u_rx_parser/opcode_q*/D
@@ -75,9 +76,9 @@ foreach {port synchronizer name patterns} $stages {
   set timed 1
 
   # Find the synchronizer and the stage
-  set synchronizer_pins [get_pins -quiet $synchronizer/assert_meta_n*/D]
+  set synchronizer_pins [get_pins -quiet $synchronizer]
   if {[llength $synchronizer_pins] == 0} {
-    puts "  $synchronizer/assert_meta_n*/D matches no pin"
+    puts "  $synchronizer matches no pin"
     set timed 0
   }
   set groups {}
@@ -102,12 +103,12 @@ foreach {port synchronizer name patterns} $stages {
   set raw [worst_slack max $port $synchronizer_pins]
   set raw_slack 0.0
   if {[llength $raw] == 0} {
-    puts "  no max path from $port to $synchronizer/assert_meta_n*/D"
+    puts "  no max path from $port to $synchronizer"
     set timed 0
   } else {
     set raw_slack [lindex $raw 0]
   }
-  puts [format "  raw reset to %-36s %4d pins  slack %7.3f" $synchronizer/assert_meta_n*/D \
+  puts [format "  raw reset to %-36s %4d pins  slack %7.3f" $synchronizer \
     [llength $synchronizer_pins] $raw_slack]
 
   # Time the clears at each group of the stage

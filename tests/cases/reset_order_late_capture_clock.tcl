@@ -1,8 +1,8 @@
 # Planted fault: the link capture stage is clocked 3 ns late
 
 # Delay the clock wire into every capture flip-flop
-# The clears can then reach the stage's data pins before its edge while the raw reset misses the
-# synchronizer's edge on the free-running branch, so only the clear side of the link order fails.
+# The clears can then reach the stage's data pins before its edge while the synchronizer keeps its own
+# clock, so only the clear side of the link order fails.
 set capture [get_pins {
   u_link/u_rx_parser/complete_q*/CLK
   u_link/u_rx_parser/errors_q*/CLK
