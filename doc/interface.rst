@@ -289,9 +289,12 @@ running on the free-running ``clk_link`` loses or repeats no word.
 A link reset opens the clock gate while a stop request is pending, at the
 fourth edge after the assertion. The ``lnk_tx_valid`` mask stays low in every
 cycle while the request is high. With a request that is high when the link
-domain leaves reset, the enable clears at the same edge at which the receive
-parser becomes ready, so neither side moves a word until the restart. No word
-is lost, because the held word waits in the output register for the restart.
+domain leaves reset, the enable normally clears at the same edge at which the
+receive parser becomes ready, so neither side moves a word until the restart.
+If the reset's assertion synchronizer takes the release one edge after the
+release synchronizer, the enable clears one edge later, and the receive side
+can take one word at that passed edge. No word is lost either way, because the
+held word waits in the output register for the restart.
 
 ``rst_por_n`` pulls both signals low as soon as it is asserted, and
 ``rst_link_n`` does the same to ``lnk_rx_ready``. ``lnk_tx_valid`` takes the
@@ -803,11 +806,11 @@ which they arose: ``CORE_RESTART``, ``RUN_END``, ``DROPPED``,
 2^27, the frame store stops taking extractions until the events have left. No
 event is lost except to a core reset.
 
-The link run control counts runs modulo 32 and hands the count to the core as
-the run tag, with the other settings. The core puts the tag of its run into
-every ``RUN_END``, so a ``RUN_END`` that is still in the crossing when its run
-has ended never ends the next one. The crossing and its stages hold fewer than
-32 events, so no tag can come round again while an event waits.
+The link run control counts run starts modulo 32 and hands the count to the
+core as the run tag, with the other settings. The core puts the tag of its run
+into every ``RUN_END``, so a ``RUN_END`` that is still in the crossing when its
+run has ended does not end the next 31 runs (Vostok-DCV specification,
+section Known limits).
 
 
 Where requests meet

@@ -18,7 +18,8 @@ package vostok_pkg;
   localparam int TX_WIDTH = 35;
 
   // Run tag in RUN_END events
-  // The tag counts runs modulo 32, more than the transmit crossing and its stages can hold events of.
+  // The tag counts run starts modulo 32, so a RUN_END left in the transmit crossing ends none of the next
+  // 31 runs.
   localparam int RUN_TAG_WIDTH = 5;
 
   // Receive opcodes
