@@ -2577,6 +2577,66 @@ module vostok_dcv_tb;
     // -------------------------------------------------------------------------
     // link_stop, between_runs
 
+    // A packet taken at the last passed edge before a link stop, then a link reset while the clock is held
+    // The request is set between edges, so the next edge is the first to sample it (edge 1) and edge 3 is the
+    // last that the gate passes. The header is queued after edge 1, so the host offers it from edge 2 and the
+    // block takes it at edge 3. The reset opens the gate for a few edges, and the packet must still take effect.
+    static task packet_before_link_stop(bit status_packet);
+      string label = $sformatf("%s taken at the last edge before a link stop, then rst_link_n",
+                               choose(status_packet, "READ_STATUS", "SET_ITERATIONS"));
+      config_t changed = settings;
+      bit taken;
+
+      // Request the stop and queue the header after edge 1
+      rx_gap_percent = 0;
+      status_queue.delete();
+      random_phase(LINK);
+      set_stop(LINK, 1'b1);
+      rising_edge(LINK);
+      falling_edge(LINK);
+      changed.iterations = 4'(int'(settings.iterations) % 15 + 1);
+      if (status_packet)
+        send(header(OP_READ_STATUS, 0));
+      else
+        send(header(OP_SET_ITERATIONS, int'(changed.iterations)));
+
+      // Check that edge 3 takes the header and edge 4 is held
+      cycles(LINK, 2);
+      falling_edge(LINK);
+      taken = rx_queue.size() == 0 && !stop_ack_link;
+      rising_edge(LINK);
+      falling_edge(LINK);
+      if (!taken || !stop_ack_link)
+        fail($sformatf("%s: the header was not taken at the last edge before stop_ack_link rose", label));
+      else
+        note($sformatf("%s: header taken at the last passed edge, link clock held", label));
+      rx_gap_percent = 10;
+
+      // Pulse the link reset while the clock is held, then restart the link
+      random_phase(LINK);
+      pulse_reset(LINK, reset_minimum(LINK));
+      wait_stop_taken(LINK, label);
+      random_phase(LINK);
+      change_stop(LINK, 1'b0);
+
+      // Count the answers to the status request
+      if (status_packet) begin
+        cycles(LINK, 250);
+        if (status_queue.size() != 1)
+          fail($sformatf("%s: %0d status packets in 5 us after the restart, expected exactly one", label,
+                         status_queue.size()));
+        else
+          note($sformatf("%s: answered once", label));
+      end else begin
+        settings = changed;
+      end
+
+      // Read back the iterations and the packet errors
+      check_status(label, STATE_IDLE, -1, 0, 0, 0, 0, 0);
+      note($sformatf("%s: iterations read back as %0d, packet_errors rose by %0d", label, last_status[12][3:0],
+                     counter_delta(5)));
+    endtask
+
     static task link_stop();
       int words = 300;
       power_on();
@@ -2606,6 +2666,10 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("C1");
       check_run_end("C1: link stops", CAUSE_HOST_STOP, 0);
+
+      // Packets finished at the last edge before a link stop
+      packet_before_link_stop(1'b0);
+      packet_before_link_stop(1'b1);
     endtask
 
     // A RUN_END left in the transmit FIFO by an ended run, then the next run
