@@ -1927,6 +1927,67 @@ module vostok_dcv_tb;
       configure(quick_config(1));
     endtask
 
+    // Core reset while a stop request holds the core clock inside an open spectrum packet
+    // The reset lets only a few core edges through before the request holds the clock again, and in them the
+    // restart event must enter the transmit FIFO, so that the framer closes the packet with an abort trailer and
+    // a waiting status request is answered while the core is still held. The FIFO is emptied first, because an
+    // event that finds it full waits in the core until the clock runs again.
+    static task core_reset_in_held_packet();
+      string label = "rst_core_n with clk_core held in a spectrum packet";
+      longint limit;
+      int aborted;
+
+      // Stop the core after the host has taken some words of a spectrum packet
+      start_run();
+      wait_extractions(frame_size);
+      wait_spectrum_data(label);
+      limit = link_cycles + 50 * 100;
+      while (parse_index < 40 && link_cycles < limit)
+        @(posedge clk_link);
+      random_phase(CORE);
+      change_stop(CORE, 1'b1);
+
+      // Let the host empty the transmit FIFO, so that the restart event finds room
+      limit = link_cycles + 50 * 10;
+      while (link_cycles - tx_last_cycle < 30 && link_cycles < limit)
+        @(posedge clk_link);
+      if (parse_state != PARSE_SPECTRUM)
+        fail($sformatf("%s: the spectrum packet ended before the core stop", label));
+      note($sformatf("%s: core held after %0d words of frame %0d pair %0d", label, parse_index, packet_frame,
+                     packet_pair));
+
+      // Reset the core at its minimum length with the request still high
+      random_phase(CORE);
+      pulse_reset(CORE, reset_minimum(CORE));
+      wait_stop_taken(CORE, label);
+
+      // Ask for status while the core is still held
+      aborted = frames_aborted;
+      status_queue.delete();
+      send(header(OP_READ_STATUS, 0));
+      limit = link_cycles + 50 * 5;
+      while ((frames_aborted == aborted || status_queue.size() == 0) && link_cycles < limit)
+        @(posedge clk_link);
+      if (frames_aborted == aborted)
+        fail($sformatf("%s: no abort trailer within 5 us of the reset, packet still open after %0d words", label,
+                       parse_index));
+      if (status_queue.size() == 0)
+        fail($sformatf("%s: no status packet within 5 us of READ_STATUS", label));
+      else if (int'(status_queue[0][0][7:4]) != CAUSE_CORE_RESET || int'(status_queue[0][0][1:0]) == STATE_RUNNING)
+        fail($sformatf("%s: status shows run state %0d and end cause %s, expected the run ended with CORE_RESET",
+                       label, status_queue[0][0][1:0], cause_name(int'(status_queue[0][0][7:4]))));
+      if (!stop_ack_core)
+        fail($sformatf("%s: stop_ack_core fell before the status packet arrived", label));
+      if (frames_aborted != aborted && status_queue.size() > 0)
+        note($sformatf("%s: packet aborted and status answered with the core held", label));
+
+      // Restart the core and let the run drain
+      random_phase(CORE);
+      change_stop(CORE, 1'b0);
+      wait_idle(label);
+      check_status(label, STATE_IDLE, CAUSE_CORE_RESET, -1, -1, -1, -1, 0);
+    endtask
+
     static task min_resets();
       int order[$];
       power_on();
@@ -2067,6 +2128,7 @@ module vostok_dcv_tb;
       end
 
       resets_on_held_clocks();
+      core_reset_in_held_packet();
       frame_run("run after the reset sweeps");
     endtask
 
