@@ -1046,6 +1046,14 @@ module vostok_dcv_tb;
   // phase, and the bound leaves room for one more synchronizer stage.
   localparam real LINK_END_BOUND_NS = 300.0;
 
+  // Short acquisition stops on a slow link
+  // At 100 ns the link samples a stop_ack_acq of four acquisition cycles only about half the time. It then sees
+  // the acquisition side leave the run through the acknowledge synchronizer and one more register, and the run
+  // ends at the fourth link edge after the restart. The gate follows within three gate edges, so the bound is
+  // five link and four gate cycles, with one stage of each to spare.
+  localparam real SLOW_LINK_NS = 100.0;
+  localparam int SHORT_STOP_PHASES = 8;
+
   // ---------------------------------------------------------------------------
   // Timed steps and runs, as class tasks so that each is compiled once
 
@@ -2485,38 +2493,43 @@ module vostok_dcv_tb;
       set_stop(CORE, 1'b0);
     endtask
 
-    // Check that a run ends with its cause soon after the link clock runs again
-    static task expect_end_after_link(string label, int cause, bit gate_visible, real resumed);
+    // Count extraction pulses in 40 gate cycles from a bound after a restart
+    static task expect_gate_quiet(string label, real resumed, string since, real bound_ns);
       int extractions = 0;
+      if ($realtime < resumed + bound_ns)
+        #(resumed + bound_ns - $realtime);
+      repeat (40) begin
+        @(posedge clk_gate);
+        extractions += int'(gate_extract);
+      end
+      if (extractions > 0)
+        fail($sformatf("%s: %0d extractions on gate_extract from %0.0f ns to %0.1f us after %s, so the run did not end",
+                       label, extractions, bound_ns, (bound_ns + 40 * period_gate) / 1000.0, since));
+    endtask
+
+    // Check that a run ends with its cause soon after the link clock runs again, or after another restart
+    static task expect_end_after_link(string label, int cause, bit gate_visible, real resumed,
+                                      string since = "stop_ack_link fell");
       int state;
       bit received;
 
       // Count extraction pulses after the bound
-      if (gate_visible) begin
-        if ($realtime < resumed + LINK_END_BOUND_NS)
-          #(resumed + LINK_END_BOUND_NS - $realtime);
-        repeat (40) begin
-          @(posedge clk_gate);
-          extractions += int'(gate_extract);
-        end
-        if (extractions > 0)
-          fail($sformatf("%s: %0d extractions on gate_extract from %0.0f ns to 1.3 us after stop_ack_link fell, so the run did not end",
-                         label, extractions, LINK_END_BOUND_NS));
-      end
+      if (gate_visible)
+        expect_gate_quiet(label, resumed, since, LINK_END_BOUND_NS);
 
       // Read the run state and cause
       read_status(last_status, received);
       state = int'(last_status[0][1:0]);
       if (received && (state == STATE_RUNNING || state == STATE_STARTING || int'(last_status[0][7:4]) != cause)) begin
-        fail($sformatf("%s: status after the link ran again shows run state %0d and end cause %s, expected the run ended with %s",
-                       label, state, cause_name(int'(last_status[0][7:4])), cause_name(cause)));
+        fail($sformatf("%s: status after %s shows run state %0d and last end cause %s, expected the run ended with %s",
+                       label, since, state, cause_name(int'(last_status[0][7:4])), cause_name(cause)));
         stop_run(label);
         check_status(label, STATE_IDLE, -1, -1, -1, -1, -1, 0);
         return;
       end
       wait_idle(label);
       check_status(label, STATE_IDLE, cause, frames_done.size(), -1, 0, 0, 0);
-      note($sformatf("%s: run ended with %s once the link ran again, %0d frame(s) sent", label, cause_name(cause),
+      note($sformatf("%s: run ended with %s after %s, %0d frame(s) sent", label, cause_name(cause), since,
                      frames_done.size()));
     endtask
 
@@ -2612,6 +2625,40 @@ module vostok_dcv_tb;
       malformed_at.delete();
     endtask
 
+    // Acquisition stops shorter than the link can sample, at several phases of a slow link clock
+    static task short_acq_stops();
+      string label;
+      real rose;
+      real resumed;
+      real rated = period_link;
+      for (int step = 0; step < SHORT_STOP_PHASES; step++) begin
+        label = $sformatf("short acquisition stop requested %0.1f ns after an edge of a %0.0f ns link clock",
+                          step * SLOW_LINK_NS / SHORT_STOP_PHASES, SLOW_LINK_NS);
+        start_run();
+        wait_extractions(10 + $urandom_range(20));
+        gate_end_allowed = 1'b1;
+
+        // Slow the link clock
+        period_link = SLOW_LINK_NS;
+        cycles(LINK, 2);
+
+        // Request the stop at this step's phase and withdraw it as soon as it is acknowledged
+        rising_edge(LINK);
+        #(0.4 + step * SLOW_LINK_NS / SHORT_STOP_PHASES);
+        change_stop(ACQ, 1'b1);
+        rose = $realtime - period_acq / 2.0;
+        change_stop(ACQ, 1'b0);
+        resumed = $realtime - period_acq / 2.0;
+        note($sformatf("%s: stop_ack_acq high for %0.1f ns", label, resumed - rose));
+
+        // Check that the gate leaves the run, then read the cause at the rated link clock
+        expect_gate_quiet(label, resumed, "stop_ack_acq fell", 5.0 * SLOW_LINK_NS + 4.0 * period_gate);
+        period_link = rated;
+        cycles(LINK, 2);
+        expect_end_after_link(label, CAUSE_ACQ_STOP, 1'b0, resumed, "stop_ack_acq fell");
+      end
+    endtask
+
     static task acq_stop();
       power_on();
       configure(quick_config(1));
@@ -2625,6 +2672,7 @@ module vostok_dcv_tb;
       check_run_end("C3: acquisition stop", CAUSE_ACQ_STOP, 0);
       frame_run("C3: run after the acquisition stop");
       events_in_link_stop();
+      short_acq_stops();
 
       // R6: acquisition reset in mid-frame ends the run
       start_run();
