@@ -1046,6 +1046,14 @@ module vostok_dcv_tb;
   // phase, and the bound leaves room for one more synchronizer stage.
   localparam real LINK_END_BOUND_NS = 300.0;
 
+  // Short acquisition stops on a slow link
+  // At 100 ns the link samples a stop_ack_acq of four acquisition cycles only about half the time. It then sees
+  // the acquisition side leave the run through the acknowledge synchronizer and one more register, and the run
+  // ends at the fourth link edge after the restart. The gate follows within three gate edges, so the bound is
+  // five link and four gate cycles, with one stage of each to spare.
+  localparam real SLOW_LINK_NS = 100.0;
+  localparam int SHORT_STOP_PHASES = 8;
+
   // ---------------------------------------------------------------------------
   // Timed steps and runs, as class tasks so that each is compiled once
 
@@ -1927,6 +1935,67 @@ module vostok_dcv_tb;
       configure(quick_config(1));
     endtask
 
+    // Core reset while a stop request holds the core clock inside an open spectrum packet
+    // The reset lets only a few core edges through before the request holds the clock again, and in them the
+    // restart event must enter the transmit FIFO, so that the framer closes the packet with an abort trailer and
+    // a waiting status request is answered while the core is still held. The FIFO is emptied first, because an
+    // event that finds it full waits in the core until the clock runs again.
+    static task core_reset_in_held_packet();
+      string label = "rst_core_n with clk_core held in a spectrum packet";
+      longint limit;
+      int aborted;
+
+      // Stop the core after the host has taken some words of a spectrum packet
+      start_run();
+      wait_extractions(frame_size);
+      wait_spectrum_data(label);
+      limit = link_cycles + 50 * 100;
+      while (parse_index < 40 && link_cycles < limit)
+        @(posedge clk_link);
+      random_phase(CORE);
+      change_stop(CORE, 1'b1);
+
+      // Let the host empty the transmit FIFO, so that the restart event finds room
+      limit = link_cycles + 50 * 10;
+      while (link_cycles - tx_last_cycle < 30 && link_cycles < limit)
+        @(posedge clk_link);
+      if (parse_state != PARSE_SPECTRUM)
+        fail($sformatf("%s: the spectrum packet ended before the core stop", label));
+      note($sformatf("%s: core held after %0d words of frame %0d pair %0d", label, parse_index, packet_frame,
+                     packet_pair));
+
+      // Reset the core at its minimum length with the request still high
+      random_phase(CORE);
+      pulse_reset(CORE, reset_minimum(CORE));
+      wait_stop_taken(CORE, label);
+
+      // Ask for status while the core is still held
+      aborted = frames_aborted;
+      status_queue.delete();
+      send(header(OP_READ_STATUS, 0));
+      limit = link_cycles + 50 * 5;
+      while ((frames_aborted == aborted || status_queue.size() == 0) && link_cycles < limit)
+        @(posedge clk_link);
+      if (frames_aborted == aborted)
+        fail($sformatf("%s: no abort trailer within 5 us of the reset, packet still open after %0d words", label,
+                       parse_index));
+      if (status_queue.size() == 0)
+        fail($sformatf("%s: no status packet within 5 us of READ_STATUS", label));
+      else if (int'(status_queue[0][0][7:4]) != CAUSE_CORE_RESET || int'(status_queue[0][0][1:0]) == STATE_RUNNING)
+        fail($sformatf("%s: status shows run state %0d and end cause %s, expected the run ended with CORE_RESET",
+                       label, status_queue[0][0][1:0], cause_name(int'(status_queue[0][0][7:4]))));
+      if (!stop_ack_core)
+        fail($sformatf("%s: stop_ack_core fell before the status packet arrived", label));
+      if (frames_aborted != aborted && status_queue.size() > 0)
+        note($sformatf("%s: packet aborted and status answered with the core held", label));
+
+      // Restart the core and let the run drain
+      random_phase(CORE);
+      change_stop(CORE, 1'b0);
+      wait_idle(label);
+      check_status(label, STATE_IDLE, CAUSE_CORE_RESET, -1, -1, -1, -1, 0);
+    endtask
+
     static task min_resets();
       int order[$];
       power_on();
@@ -2067,6 +2136,7 @@ module vostok_dcv_tb;
       end
 
       resets_on_held_clocks();
+      core_reset_in_held_packet();
       frame_run("run after the reset sweeps");
     endtask
 
@@ -2423,38 +2493,43 @@ module vostok_dcv_tb;
       set_stop(CORE, 1'b0);
     endtask
 
-    // Check that a run ends with its cause soon after the link clock runs again
-    static task expect_end_after_link(string label, int cause, bit gate_visible, real resumed);
+    // Count extraction pulses in 40 gate cycles from a bound after a restart
+    static task expect_gate_quiet(string label, real resumed, string since, real bound_ns);
       int extractions = 0;
+      if ($realtime < resumed + bound_ns)
+        #(resumed + bound_ns - $realtime);
+      repeat (40) begin
+        @(posedge clk_gate);
+        extractions += int'(gate_extract);
+      end
+      if (extractions > 0)
+        fail($sformatf("%s: %0d extractions on gate_extract from %0.0f ns to %0.1f us after %s, so the run did not end",
+                       label, extractions, bound_ns, (bound_ns + 40 * period_gate) / 1000.0, since));
+    endtask
+
+    // Check that a run ends with its cause soon after the link clock runs again, or after another restart
+    static task expect_end_after_link(string label, int cause, bit gate_visible, real resumed,
+                                      string since = "stop_ack_link fell");
       int state;
       bit received;
 
       // Count extraction pulses after the bound
-      if (gate_visible) begin
-        if ($realtime < resumed + LINK_END_BOUND_NS)
-          #(resumed + LINK_END_BOUND_NS - $realtime);
-        repeat (40) begin
-          @(posedge clk_gate);
-          extractions += int'(gate_extract);
-        end
-        if (extractions > 0)
-          fail($sformatf("%s: %0d extractions on gate_extract from %0.0f ns to 1.3 us after stop_ack_link fell, so the run did not end",
-                         label, extractions, LINK_END_BOUND_NS));
-      end
+      if (gate_visible)
+        expect_gate_quiet(label, resumed, since, LINK_END_BOUND_NS);
 
       // Read the run state and cause
       read_status(last_status, received);
       state = int'(last_status[0][1:0]);
       if (received && (state == STATE_RUNNING || state == STATE_STARTING || int'(last_status[0][7:4]) != cause)) begin
-        fail($sformatf("%s: status after the link ran again shows run state %0d and end cause %s, expected the run ended with %s",
-                       label, state, cause_name(int'(last_status[0][7:4])), cause_name(cause)));
+        fail($sformatf("%s: status after %s shows run state %0d and last end cause %s, expected the run ended with %s",
+                       label, since, state, cause_name(int'(last_status[0][7:4])), cause_name(cause)));
         stop_run(label);
         check_status(label, STATE_IDLE, -1, -1, -1, -1, -1, 0);
         return;
       end
       wait_idle(label);
       check_status(label, STATE_IDLE, cause, frames_done.size(), -1, 0, 0, 0);
-      note($sformatf("%s: run ended with %s once the link ran again, %0d frame(s) sent", label, cause_name(cause),
+      note($sformatf("%s: run ended with %s after %s, %0d frame(s) sent", label, cause_name(cause), since,
                      frames_done.size()));
     endtask
 
@@ -2550,6 +2625,40 @@ module vostok_dcv_tb;
       malformed_at.delete();
     endtask
 
+    // Acquisition stops shorter than the link can sample, at several phases of a slow link clock
+    static task short_acq_stops();
+      string label;
+      real rose;
+      real resumed;
+      real rated = period_link;
+      for (int step = 0; step < SHORT_STOP_PHASES; step++) begin
+        label = $sformatf("short acquisition stop requested %0.1f ns after an edge of a %0.0f ns link clock",
+                          step * SLOW_LINK_NS / SHORT_STOP_PHASES, SLOW_LINK_NS);
+        start_run();
+        wait_extractions(10 + $urandom_range(20));
+        gate_end_allowed = 1'b1;
+
+        // Slow the link clock
+        period_link = SLOW_LINK_NS;
+        cycles(LINK, 2);
+
+        // Request the stop at this step's phase and withdraw it as soon as it is acknowledged
+        rising_edge(LINK);
+        #(0.4 + step * SLOW_LINK_NS / SHORT_STOP_PHASES);
+        change_stop(ACQ, 1'b1);
+        rose = $realtime - period_acq / 2.0;
+        change_stop(ACQ, 1'b0);
+        resumed = $realtime - period_acq / 2.0;
+        note($sformatf("%s: stop_ack_acq high for %0.1f ns", label, resumed - rose));
+
+        // Check that the gate leaves the run, then read the cause at the rated link clock
+        expect_gate_quiet(label, resumed, "stop_ack_acq fell", 5.0 * SLOW_LINK_NS + 4.0 * period_gate);
+        period_link = rated;
+        cycles(LINK, 2);
+        expect_end_after_link(label, CAUSE_ACQ_STOP, 1'b0, resumed, "stop_ack_acq fell");
+      end
+    endtask
+
     static task acq_stop();
       power_on();
       configure(quick_config(1));
@@ -2563,6 +2672,7 @@ module vostok_dcv_tb;
       check_run_end("C3: acquisition stop", CAUSE_ACQ_STOP, 0);
       frame_run("C3: run after the acquisition stop");
       events_in_link_stop();
+      short_acq_stops();
 
       // R6: acquisition reset in mid-frame ends the run
       start_run();
@@ -2576,6 +2686,66 @@ module vostok_dcv_tb;
 
     // -------------------------------------------------------------------------
     // link_stop, between_runs
+
+    // A packet taken at the last passed edge before a link stop, then a link reset while the clock is held
+    // The request is set between edges, so the next edge is the first to sample it (edge 1) and edge 3 is the
+    // last that the gate passes. The header is queued after edge 1, so the host offers it from edge 2 and the
+    // block takes it at edge 3. The reset opens the gate for a few edges, and the packet must still take effect.
+    static task packet_before_link_stop(bit status_packet);
+      string label = $sformatf("%s taken at the last edge before a link stop, then rst_link_n",
+                               choose(status_packet, "READ_STATUS", "SET_ITERATIONS"));
+      config_t changed = settings;
+      bit taken;
+
+      // Request the stop and queue the header after edge 1
+      rx_gap_percent = 0;
+      status_queue.delete();
+      random_phase(LINK);
+      set_stop(LINK, 1'b1);
+      rising_edge(LINK);
+      falling_edge(LINK);
+      changed.iterations = 4'(int'(settings.iterations) % 15 + 1);
+      if (status_packet)
+        send(header(OP_READ_STATUS, 0));
+      else
+        send(header(OP_SET_ITERATIONS, int'(changed.iterations)));
+
+      // Check that edge 3 takes the header and edge 4 is held
+      cycles(LINK, 2);
+      falling_edge(LINK);
+      taken = rx_queue.size() == 0 && !stop_ack_link;
+      rising_edge(LINK);
+      falling_edge(LINK);
+      if (!taken || !stop_ack_link)
+        fail($sformatf("%s: the header was not taken at the last edge before stop_ack_link rose", label));
+      else
+        note($sformatf("%s: header taken at the last passed edge, link clock held", label));
+      rx_gap_percent = 10;
+
+      // Pulse the link reset while the clock is held, then restart the link
+      random_phase(LINK);
+      pulse_reset(LINK, reset_minimum(LINK));
+      wait_stop_taken(LINK, label);
+      random_phase(LINK);
+      change_stop(LINK, 1'b0);
+
+      // Count the answers to the status request
+      if (status_packet) begin
+        cycles(LINK, 250);
+        if (status_queue.size() != 1)
+          fail($sformatf("%s: %0d status packets in 5 us after the restart, expected exactly one", label,
+                         status_queue.size()));
+        else
+          note($sformatf("%s: answered once", label));
+      end else begin
+        settings = changed;
+      end
+
+      // Read back the iterations and the packet errors
+      check_status(label, STATE_IDLE, -1, 0, 0, 0, 0, 0);
+      note($sformatf("%s: iterations read back as %0d, packet_errors rose by %0d", label, last_status[12][3:0],
+                     counter_delta(5)));
+    endtask
 
     static task link_stop();
       int words = 300;
@@ -2606,6 +2776,10 @@ module vostok_dcv_tb;
       wait_mid_frame(16);
       stop_run("C1");
       check_run_end("C1: link stops", CAUSE_HOST_STOP, 0);
+
+      // Packets finished at the last edge before a link stop
+      packet_before_link_stop(1'b0);
+      packet_before_link_stop(1'b1);
     endtask
 
     // A RUN_END left in the transmit FIFO by an ended run, then the next run
