@@ -846,13 +846,16 @@ Where requests meet
        ``RUN_END`` from the core. Causes less than two link cycles apart at
        the ports (a ``RUN`` stop at the edge that accepts its header, a reset
        at its assertion, an acquisition stop at the rise of
-       ``stop_ack_acq``) may be recorded either way.
+       ``stop_ack_acq``, or at the acquisition restart for a stop too short
+       to be seen) may be recorded either way.
    * - a header before the previous packet is complete
      - The unfinished packet is discarded and counted once, and the header
        starts a new packet.
    * - a receive packet against ``rst_link_n``
      - A packet whose last word was accepted before the assertion takes
-       effect. A packet still in reception is discarded whole. After the
+       effect, also when the reset comes while ``clk_link`` is held. A last
+       word torn by the assertion's edge makes the packet take effect whole
+       or be cancelled whole. A packet still in reception is discarded whole. After the
        reset the parser discards payload words, uncounted, until a header,
        and the next packet is accepted.
    * - core events against ``rst_link_n``
