@@ -52,3 +52,36 @@ after the restart. A core stop long enough to make the core pass hundreds of bin
 (80 us and more, early in a frame) outlasts that window, and a probe run then disagreed with the
 design in one bin, because the model added extractions that the design had counted as dropped. The
 stops in ``overflow`` are 10 and 20 us, which stay inside the window.
+
+Release 1.1 mends
+-----------------
+
+The RTL mends of the run tag, the held reset and stop status, the status arbitration and the root gate
+enables drew new mutants. On commit 79604d9 with the first bench cases for them the check caught every
+mutant but two in control logic, the old survivor of the incomplete flag (now numbered 99) and 102
+below, which then got a test. On the head (``signoff run --only lock,design,bench,coverage,mutants``,
+commit e544fd1) the check caught 29 of 30 mutants over all modules and 19 of 20 in control logic
+(96.7% and 95%, against bars of 85% and 70%), coverage read 99.0% of lines and 95.2% of branches, and
+the survivors are these two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 102
+     - ``wr_cancel_n`` stuck at 1 at the extraction FIFO's write from its second stage
+     - Caught. ``acq_stop`` resets the acquisition domain while a beat with drop count 4,095 waits in
+       the second write stage behind an acquisition stop inside a link stop. The beat must be
+       cancelled, so ``extractions_dropped`` must not move.
+   * - 26
+     - ``ack_acq`` stuck at 0 in the link run control's test of an acquisition side that has left the
+       run
+     - Survives, and no test can catch it. The test takes two low samples of the acknowledge, the
+       current one and the one before. The acquisition side never rejoins a run in progress, so the
+       acknowledge stays low once it has fallen, and the earlier sample alone gives the same result.
+   * - 99
+     - ``close_frame && close_handoff`` inverted as the condition that latches the incomplete flag
+     - Survives, as mutant 100 above.
