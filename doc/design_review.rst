@@ -3,9 +3,11 @@ Vostok-DCV design review
 ========================
 
 The plan was reviewed twice, both times from the requirements and the plan
-alone, and the register clock gating of release 1.1 once more, from the
-requirements, the clocking section of the specification and the changed RTL. The first review of the plan worked concrete cases through normal
-operation, limits, errors and mode changes, and recomputed the budgets. The
+alone, the register clock gating of release 1.1 once more, from the
+requirements, the clocking section of the specification and the changed RTL,
+and the mends of the run control and root gates of release 1.1 once, from the
+requirements and the specification. The first review of the plan worked
+concrete cases through normal operation, limits, errors and mode changes, and recomputed the budgets. The
 second review of the plan worked six further cases through the clock stops, the
 resets and the host link. Every finding below held for the plan, and its fix,
 where it has one, is now part of the Vostok-DCV specification. The bench runs
@@ -327,3 +329,76 @@ and found them equal. No serious fault was found.
      - No exclusion was added. The 18 branches stay counted as uncovered, and
        the coverage bar of 90% is met.
      - the coverage check
+
+Run control and root gate mends
+===============================
+
+Four faults of the RTL were mended after run r27: a ``RUN_END`` of an ended
+run ended the next one, a reset or acquisition stop inside a link stop was
+never seen, steady status polling held off the spectra, and a domain reset set
+the root gate's enable between clock edges. The mends (a run tag in
+``RUN_END``, ``sync_hold`` for the reset status and the acquisition stop, a
+fair order of status and spectrum packets, and a stop controller without
+asynchronous set) were reviewed from the requirements and the specification
+alone, with cases worked edge by edge and checked in a simulation of the RTL.
+The review could not break the fair order, the held status while the link
+clock runs, or a run's own ``RUN_END``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - A ``SET_ITERATIONS`` header is taken at the last edge before a link
+       stop, and ``rst_link_n`` is pulsed while ``clk_link`` is held. The
+       reset's assertion synchronizer is low before the gate passes its first
+       edge, so the parser cancels the finished packet, and the setting is
+       lost. A ``READ_STATUS`` is lost the same way.
+     - serious
+     - The parser's cancel comes from its own assertion synchronizer on the
+       gated link clock, which counts passed edges.
+     - ``link_stop``
+   * - H2
+     - A core reset while a core stop holds the clock inside a spectrum
+       packet. The restart event reaches the transmit FIFO's second write
+       stage at the last edge that the gate passes after the reset, so the
+       packet stays open and every status request waits until the core runs
+       again.
+     - minor
+     - The core's event register resets to the restart event, which is pushed
+       at the first edge out of reset. A release in the synchronizers' setup
+       window or a full transmit FIFO still delays it (specification, Known
+       limits).
+     - ``min_resets``
+   * - H3
+     - A stop request that rises just before a core reset ends is held seven
+       edges after the request, against the bound of six.
+     - minor
+     - The specification counts the stop latency from the later of the
+       request and the domain's release from reset. Holding the gate one edge
+       longer after a reset, to cover H2, broke the bound in ``between_runs``
+       and was not kept.
+     - ``between_runs``
+   * - H4
+     - With ``clk_link`` at 100 ns, an acquisition stop whose request falls as
+       soon as ``stop_ack_acq`` rises leaves an acknowledge of four
+       acquisition cycles, which the link's synchronizer misses in half the
+       phases. The acquisition side has left the run, and the run hangs.
+     - minor
+     - The link run control also ends the run with ``ACQ_STOP`` when the
+       acquisition acknowledge has been low for two link cycles in
+       ``START_GATE`` or ``RUNNING``.
+     - ``acq_stop``
+   * - H5
+     - A ``RUN_END`` waits behind a spectrum word that the host does not take,
+       and the host starts and stops 32 runs without extractions. The tag
+       comes round, and the old event ends the new run.
+     - minor
+     - Not mended. Listed in the specification's Known limits. Carrying the
+       drop limit as a level instead of an event would remove it.
+     - not covered
