@@ -12,6 +12,9 @@ source flow/clock_leaves.tcl
 # Trim the padding that sets the insertion delay
 source flow/clock_balance.tcl
 
+# Delay the reset clears behind the assertion synchronizers
+source flow/reset_clear_delay.tcl
+
 # Read the constraints again with the tree built
 # Port budgets count from the registers' mean clock arrival, which is only known once the tree exists,
 # and the flow no longer holds SDC_FILE here, so FUNC_SDC names the file.
