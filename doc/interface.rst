@@ -297,7 +297,9 @@ can take one word at that passed edge. No word is lost either way, because the
 held word waits in the output register for the restart.
 
 ``rst_por_n`` pulls both signals low as soon as it is asserted, and
-``rst_link_n`` does the same to ``lnk_rx_ready``. ``lnk_tx_valid`` takes the
+``rst_link_n`` does the same to ``lnk_rx_ready``, which falls within about
+2 ns of either assertion because the link clears pass delay cells
+(Vostok-DCV specification, section Reset structure). ``lnk_tx_valid`` takes the
 link reset through the reset's assertion synchronizer instead, because the
 output register behind it is kept across a link reset. Counting from the first
 rising edge of ``clk_link`` after ``rst_link_n`` falls (edge 1):
