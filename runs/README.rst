@@ -237,6 +237,24 @@ estimate marks as overflowed.
      - 0 (global route)
      - trial H: 0 after round 4, 2 antenna nets left; trial G: 0 after round 5
      - not read
+   * - r28 mended run control and root gates
+     - d3d9f45, clean clone
+     - sign-off run (open: rebuilt, record) and own checks
+     - +0.290 (sign-off)
+     - 0
+     - +0.029 (sign-off)
+     - 0 (global route)
+     - flow's route 0 after round 6; ECO's 0 after round 5, antenna clean
+     - not read
+   * - r29 reviewed mends
+     - 1b8d632, clean clone
+     - views, no sign-off run
+     - -0.531 (views' Liberty session, sign-off extraction)
+     - not read
+     - +0.057 (slow, same session)
+     - 0 (global route)
+     - flow's route 0 after round 5; ECO's 0 after round 5, antenna clean
+     - not read
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -296,4 +314,8 @@ Records
   rounds, and the timing ECO's routing of 3,231 nets that did not end.
 * ``r27_eco_reroute.rst``: the global router's blockages over the TopMetal1 tracks under the supply stripes,
   which let the ECO's and the flow's routing end; routing the whole block again after the ECO, not kept.
+* ``r28_mended_run.rst``: the first layout of the mended run control and root gates, its sign-off run, the
+  reset order check's link entry missed at the fast corner, and the clear delay trial.
+* ``r29_review_mends_run.rst``: the layout of the reviewed mends, with setup missed on a register gate
+  copy's enable and the core insertion delay 11 ps over its limit.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

@@ -43,11 +43,30 @@ every mode and corner (func setup +0.290 ns slow, hold +0.027 ns fast).
 Sign-off
 --------
 
-``signoff run`` passed lock, design, size, structure, placement, crossings, bench, antenna, grid,
-equiv, parasitics, electrical, slack, corners, macros, routing, exceptions, clocks, constrained, sdc,
-coverage, lvs, power, ir, gatesim, rtl and mutants. ``rebuilt`` failed on the committed views, which
-are release 1.0's (577 to 613 entries per view). The crossings check accepted ``sync_hold`` and the
-stop controller without clears.
+``signoff run`` ended ``SIGNOFF OPEN vostok_dcv (not signed off): 29 passed; open: rebuilt, record``
+after 2 h 3 min, most of it DRC (862 rules, no marker). Lock, design, size, structure, placement,
+crossings, bench, antenna, grid, equiv, parasitics, electrical, slack, corners, macros, routing,
+exceptions, clocks, constrained, sdc, coverage, LVS, power, IR, gatesim, RTL, mutants, DRC and goals
+passed. ``rebuilt`` failed on the committed views, which are release 1.0's (577 to 613 entries per
+view), and ``record`` on the record of run r18. The crossings check accepted ``sync_hold`` and the stop
+controller without clears.
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.21357 hold_slack_ns=0.029016 power_mw=35.606 cell_area_um2=1.0047e+06
+            wire_length_um=3.2257e+06 frame_cost_ratio=0.8957
+   ir drop/VDD 0.088583 % (at most 3), 1.06 mV
+   ir drop/VSS 0.083167 % (at most 3), 0.998 mV
+   size cells 44330 cells (at most 93000), buffers and ties aside
+   coverage lines 99.028 %, branches 95.178 %
+
+The slowest corner's worst setup slack is +0.290 ns (functional mode, slow corner; the figure above
+is the least over every corner, at the fast one), and hold +0.029 ns at the fast corner in both modes.
+Power on the workload at the typical corner is 35.6 mW, within the goal of 45 mW. Grouped by cell,
+clock buffers draw 12.0 mW, clock gates 1.8 mW, flip-flops 16.5 mW, other logic 4.2 mW and the SRAMs
+1.1 mW. That is 8.1 mW more than run r23's 27.5 mW, most of it in the clock network; run r24's copies
+of the register gates (985 copies of 58 gates) came after run r23, and the rise has not been analysed
+further.
 
 Own checks
 ----------
@@ -134,12 +153,13 @@ acquisition side), legalized, routed as the ECO routes and extracted by the sign
 
 It moves no clock and no data path. It delays the link and acquisition clears, so ``lnk_rx_ready``
 falls up to about 2 ns later after an assertion and recovery on the link clears drops from 18.2 to
-16.4 ns at the slow corner. It is not in the flow: the head's RTL moves the parser's cancel to the
-gated clock instead, and run r29 measures that first.
+16.4 ns at the slow corner. It was not in the flow of runs r28 and r29. Run r29 moved the parser's cancel
+to the gated clock, which did not bring the link order in (-0.352 ns), and the hook went into the flow
+after it (commit d690347).
 
 Not done
 --------
 
-DRC of this database had not ended when this was written, nor had the own checks other than the
-clock tree, the reset order and the views. The database is of commit d3d9f45, whose RTL has the faults
+The own checks other than the clock tree, the reset order and the views ran after the sign-off run,
+in its command; their results are not read into this record. The database is of commit d3d9f45, whose RTL has the faults
 above, so it is not a candidate for sign-off.
