@@ -167,11 +167,12 @@ its root itself.
      - when the link sleeps
      - 1.688 ns, 0.252 ns; 2.061 ns, 0.219 ns
 
-Insertion delay and skew are extracted values at the slow corner. Release
-1.0 is within the specification's limits of 2.7 ns and 0.6 ns. At the head
-the core clock misses both, because the write-data registers and the SRAMs
-of the frame store come late behind clock wires that detour round the
-SRAMs, so the core latency that your tree must match is not settled yet.
+Insertion delay and skew are extracted values at the slow corner, over every
+register and memory clock pin of the domain. Release 1.0 is within the
+specification's limits of 2.7 ns and 0.6 ns on its registers. Run r28 met both
+in every domain, with the core's latest memory clock pin at 2.620 ns, and run
+r29, of the head's RTL, had the core 11 ps over the insertion limit, so the core
+latency that your tree must match is not settled yet.
 Below each root gate, 58 register clock gates (``sg13g2_slgcp_1``) stop the
 clock of register banks between their loads. They are listed in the
 Vostok-DCV specification, section Register clock gates. In shift mode the tester drives

@@ -4,17 +4,19 @@ Vostok-DCV is the drift-time deconvolver of a portable ion-mobility time-of-flig
 
 ![Routed layout: the L outline with the empty converter notch at the lower left, the estimate and residual memories at the upper left, the frame store pairs at the right, signal wiring over the logic and TopMetal1 wires crossing the frame store SRAMs](doc/images/layout.png)
 
-The picture is the routed database after the timing ECO of run r23 (the power work toward release 1.1), drawn by `scripts/layout_picture.tcl` (`make pictures`).
+The picture is the routed database after the timing ECO of run r28 (the power work and the mended run control toward release 1.1), drawn by `scripts/layout_picture.tcl` (`make pictures`).
 
 ## Status
 
-Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the power work toward release 1.1 and is **not signed off**. It gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads, with small leaf buffers and no dummy loads. On the workload at the typical corner run r23 drew 27.5 mW against the target of 45 mW, and every sign-off check that it ran passed. Three items stay open in `signoff/pending`: the core clock's insertion delay and skew (3.446 ns and 1.215 ns extracted in r23, against 2.7 ns and 0.6 ns; with the gate copies of run r24 and the ECO of run r27, trial H, 2.666 ns and 0.564 ns, within both, on run r26's flow database), the committed views and the sign-off record, which are still release 1.0's until the closing run of release 1.1 writes them again.
+Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the work toward release 1.1 and is **not signed off**.
 
-Run r25, the closing run of release 1.1 from a clean clone of commit a51ff1b, was stopped in detailed routing over the frame store memory `u_fs_ram_1`, where the nets that cross it upright filled every TopMetal1 routing cell of a 220 um band. Run r26 put the TopMetal1 tracks at the layer's own pitch of 3.28 um, and its closing run routed the flow's database to zero violations in six rounds of the router, but stopped in the timing ECO, whose routing of 3,231 nets ended after round 63 with 7 violations. Run r27 found the cause of the last violations: a TopMetal1 supply strap lies between two track lines and takes both tracks, which the global router counted as free, so a net could be given a routing cell over a memory with no usable TopMetal1 track. The global routes of the flow and of the ECO now block those tracks until detailed routing (`flow/stripe_blockages.tcl`). On r26's ECO inputs the ECO's own routing of the same 3,231 nets then ended with no violation after round 4, and the sign-off command passed its slack (setup +0.263 ns, hold +0.020 ns), electrical, clock and routing checks on the result, with two nets over the antenna rule that the ECO's single round of antenna repair had left; the ECO now repeats that repair up to the flow's five rounds. The flow's own routing with the blockages reached no violation after round 5 (run r27, trials H and G). Routing the whole block again after the ECO's repair also ended clean, but undid its timing (hold -0.064 ns at the fast corner, trial F), and was not kept. The closing run of release 1.1 with these changes is still to be made.
+Release 1.1 gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads. It also mends four faults of the RTL of commit 4a38274 and three that the review of those mends found (design review, cases H1 to H5): a `RUN_END` of an ended run ends no later run, because it carries its run's tag; a reset or an acquisition stop that begins and ends while `clk_link` is held still ends the run, because the link run control takes them on the free-running link clock (`sync_hold`); status polling at any rate leaves the spectra going out; a domain reset opens the root clock gate on a clock edge; a packet finished before a link stop survives a link reset while the clock is held; the restart event after a core reset is pushed at the first edge; and a short acquisition stop ends the run also with a slow link clock. Each has a bench case that fails on the RTL before it. The reset order check now times the link reset at the receive parser, and the clock tree check judges the memory clock pins with the core's registers.
 
-Run r23 took the gated RTL through the flow, the timing ECO and the views, and ran `signoff run` with every check but DRC, the mutants, `rebuilt` and `record`. Its goals check reported an error only because the checks left out measure the die area. Run r22, a whole `make signoff` of the same RTL with the first tree of release 1.1, gave the DRC and mutant figures below.
+Run r28 laid out the first mends (commit d3d9f45) from a clean clone and ran the whole sign-off: `SIGNOFF OPEN vostok_dcv (not signed off): 29 passed; open: rebuilt, record`, DRC and LVS clean, 35.6 mW on the workload. Its own checks missed the link reset's order at the fast corner (-0.272 ns) and the views' `gate_extract` output transition. Run r29 laid out the head's RTL (commit 1b8d632) through the ECO and the views, without a sign-off run: the views' session read setup -0.531 ns at the slow corner on a register gate copy's enable, the core clock is 11 ps over its insertion limit, and the link order still misses (-0.352 ns). A delay of the link and acquisition clears behind their release replicas (`flow/reset_clear_delay.tcl`) took the link order to +0.456 ns on a routed copy of r28's database and is now in the flow; the next layout is to measure it.
 
-The RTL is frozen since commit cc5d600 except for run r10, which drives `lnk_tx_valid` from flip-flops for the crossing reset finding (design review case R7), and the register clock gates of run r20, for power. The outline is frozen with it:
+Six items stay open in `signoff/pending`: the committed views (`vostok_dcv:rebuilt`), the sign-off record (`vostok_dcv:record`), the head's setup (`vostok_dcv:slack`), the reset order (`reset_order`), the core clock tree (`clock_tree`) and the views' output transition (`check_views`). The bench's twelve runs take about 42 s together on an idle machine, over the 40 s that the specification's section Verification gives (44 to 62 s under load).
+
+The outline is frozen since release 1.0:
 
 | Outline | Value |
 |---|---|
@@ -23,34 +25,31 @@ The RTL is frozen since commit cc5d600 except for run r10, which drives `lnk_tx_
 | Core of the L (`L_CORE_AREA_UM2`) | 3.56 mm2, core margin 10 um |
 | Utilization over the L after scan replacement | 51.97% (cells 0.866 mm2, SRAMs 0.985 mm2), `make check-floorplan`, run r19 |
 
-The figures below are from run r19 (release 1.0, commit 62af31c) and run r23 (the head), both from the sign-off command at the slow corner 1.08 V 125 C with maximum RC and the fast corner 1.32 V -40 C with minimum RC, 5% OCV, unless another run is named. SRAM timing comes from the kit's Liberty views at each corner.
+The figures below are from run r19 (release 1.0, commit 62af31c), run r28 (the first mends, commit d3d9f45) and run r29 (the head's RTL, commit 1b8d632), from the sign-off command at the slow corner 1.08 V 125 C with maximum RC and the fast corner 1.32 V -40 C with minimum RC, 5% OCV, unless another run or check is named. SRAM timing comes from the kit's Liberty views at each corner. Run r29 had no sign-off run; its figures are from the own checks and the views' timing session on the sign-off command's extraction.
 
-| Target | Specification | Release 1.0, r19 | Head, r23 |
-|---|---|---|---|
-| Core clock, setup | 8.510 ns, 3% uncertainty | +0.179 ns (func, slow); +1.051 ns in shift | +0.127 ns (func, slow); +0.670 ns in shift |
-| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +0.452, +7.681, +7.125 ns (func, slow) | met (func, slow) |
-| Hold, 50 ps uncertainty | every corner, both modes | +0.031 ns (fast, both modes) | +0.019 ns (fast, both modes) |
-| Recovery and removal | every reset, both corners | met | met |
-| Reset order at the crossing write stages | margin not negative | +0.196 ns (`rst_acq_n`, fast), `make check-reset-order` | +0.300 ns (`rst_acq_n`, fast) |
-| Port budgets | ingest 5.0 ns, link 9.0 ns, gate 13.75 ns | met; port skew 0.158 ns | met; port skew 0.235 ns |
-| Slew, capacitance, fanout | Liberty and SDC limits | met, every port buffered | met, every port buffered |
-| Skew and insertion delay | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), extracted, slow (r19, `make clock-tree-final`) | **missed in the core**: skew 1.215 / 0.476 / 0.259 / 0.219 ns, insertion 3.446 / 1.897 / 1.368 / 2.061 ns |
-| Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | 0.073% (0.87 mV) at 27.5 mW |
-| DC current density | technology LEF limits | worst 25.7% of the limit, no wire or via over (r19, `make check-current-density`) | worst 15.3% of the limit, no wire or via over |
-| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations; DRC with 590 rules under the release bars, and with all 862 of the deck in r18 on the same database (r19, r18) | LVS and antennas clean, 0 router violations; DRC not run on this database; on r22 (same RTL, first tree) the main deck and five of the six parts of the extra rules found nothing, and the sixth was still running when this was written |
-| Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size); 60,487 placed cells, 1.029 mm2 of cells | 44,534 logic cells |
-| Utilization over the L after scan replacement | 52% | 51.97% | 52.05% |
-| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | 7,699 flip-flops; every chain shifts in simulation |
-| Four-state after reset | no control output unknown | none unknown for 10 us (r19, `make four-state`) | none unknown |
-| Crossing reset structure (review case R7) | no violation | none, 1,909 crossing flip-flops (r19, `make check-crossing-resets`) | none |
-| Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | 99.0% lines, 95.1% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90%) | 29 of 30, 19 of 20 (r22) |
-| Frame time | at most 296,100 core cycles | 242,140 (bench `workload`) | 242,140 |
-| Frame cost ratio | at most 1.05 | 0.896 (bench `workload`) | 0.896 |
-| Stop and restart latency | at most 6 cycles | 4 and 4; 4 and 4 over 250 seeds (bench `stops`, r12) | 4 and 4; 4 and 4 over 50 seeds (r20) |
-| Power, typical corner, workload run | at most 45 mW (release 1.1) | 79.4 mW: clock 44.1, sequential 32.9 | 27.5 mW: clock 8.8, sequential 16.3, combinational 1.3, SRAMs 1.1 |
+| Target | Specification | Release 1.0, r19 | r28 | r29, head's RTL |
+|---|---|---|---|---|
+| Core clock, setup | 8.510 ns, 3% uncertainty | +0.179 ns (func, slow); +1.051 ns in shift | +0.290 ns (func, slow); +0.676 ns in shift | **missed**: -0.531 ns (func, slow, views' session) |
+| Acquisition, gate, link clocks | 12.5, 25.0, 20.0 ns | +0.452, +7.681, +7.125 ns (func, slow) | met (func, slow) | not read |
+| Hold, 50 ps uncertainty | every corner, both modes | +0.031 ns (fast, both modes) | +0.029 ns (fast, both modes) | +0.057 ns at the slow corner; fast not read |
+| Recovery and removal | every reset, both corners | met | met | not read |
+| Reset order at the crossing write stages and the receive parser | margin not negative | +0.196 ns (`rst_acq_n`, fast), `make check-reset-order`, single worst path | **missed**: link -0.272 ns (fast); acquisition +0.104, core +0.485 ns (fast) | **missed**: link -0.352 ns (fast); acquisition +0.049, core +0.610 ns (fast) |
+| Port budgets | ingest 5.0 ns, link 9.0 ns, gate 13.75 ns | met; port skew 0.158 ns | met | not read |
+| Slew, capacitance, fanout | Liberty and SDC limits | met, every port buffered | met | not read |
+| Skew and insertion delay, registers and memories | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), registers only (`make clock-tree-final`) | skew 0.535 / 0.247 / 0.323 / 0.331 ns, insertion 2.620 / 1.847 / 1.439 / 1.989 ns; core memories 2.345 to 2.620 ns | **missed in the core**: skew 0.589 / 0.311 / 0.312 / 0.258 ns, insertion 2.711 / 1.950 / 1.426 / 1.964 ns; core memories 2.317 to 2.555 ns |
+| Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | 0.089% VDD, 0.083% VSS (1.06 mV) at 35.6 mW | not read |
+| DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations (r19, r18) | clean, 862 DRC rules; 0 router violations | 0 router violations, antennas clean in the router; DRC and LVS not run |
+| Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size) | 44,330 logic cells | not read |
+| Utilization over the L after scan replacement | 52% | 51.97% | met (`make check-floorplan`) | 52.08% (CI's floorplan check on the head) |
+| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | not read | 7,728 flip-flops on 8 chains (CI's floorplan check on the head) |
+| Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | 99.0% lines, 95.2% branches | 99.0% lines, 95.2% branches (bench on the head's RTL) |
+| Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | 30 of 30, 19 of 20 (95%) | 29 of 30 (96.7%), 19 of 20 (95%) on the head's RTL (`runs/mutants.rst`) |
+| Frame time | at most 296,100 core cycles | 242,140 (bench `workload`) | 242,140 | 242,140 |
+| Frame cost ratio | at most 1.05 | 0.896 (bench `workload`) | 0.896 | 0.896 |
+| Stop and restart latency | at most 6 cycles | 4 and 4; 4 and 4 over 250 seeds (bench `stops`, r12) | 4 and 4 | 4 and 4; over 16 seeds of `make stops-regression` on the head's RTL |
+| Power, typical corner, workload run | at most 45 mW (release 1.1) | 79.4 mW: clock 44.1, sequential 32.9 | 35.6 mW: clock buffers 12.0, clock gates 1.8, flip-flops 16.5, other logic 4.2, SRAMs 1.1 | not read |
 
-Every figure names the run that gave it; the records are in `runs/`. The clock figures of the head are from `make clock-tree-final` on r23's database, and the power of the two releases is compared in `runs/r23_tree_balance_run.rst`.
+Every figure names the run that gave it; the records are in `runs/`. The own checks' figures of r28 and r29 are from `make clock-tree-final` and `make check-reset-order` on each database, and the reset order of r19 was read with a search that did not always find the worst path (run r28).
 
 ## Release 1.0
 
@@ -62,7 +61,7 @@ Open at the release: nothing in `signoff/pending`. Not checked: layer density, a
 
 ## Release 1.1
 
-Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the function, the ports, the outline or any target of release 1.0. It is not made yet. Run r23, before the register gate copies and the TopMetal1 tracks of runs r24 and r26, met the power target with 27.5 mW and passed its function, timing, electrical, crossing, layout and LVS checks; the head's flow has not reached a sign-off run since. Still open: the core clock's insertion delay and skew, the views and the record, which a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout will write and judge, and DRC on the final database of the head (run r22, of the same RTL with the first tree, gives it). The closing runs r25 and r26 did not end: r25 in the flow's detailed routing, r26 in the routing of the timing ECO; run r27 fixed the cause of the ECO's last violations in the global route of both the ECO and the flow, and was not a closing run (section Status). Release 1.0 stays buildable from commit 62af31c.
+Release 1.1 is to lower the power to at most 45 mW on the same workload at the typical corner, without changing the ports, the outline or any target of release 1.0, and to carry the mends of the run control and root clock gates described in section Status. It is not made yet. Run r28 met the power goal with 35.6 mW and passed every check of the sign-off command but the record and the committed views, on the RTL before the reviewed mends. Still open: a layout of the head with the reset clear delay that meets setup, the core clock tree and the reset order, then a closing `make signoff RECORD=--record` and a release run `make signoff RELEASE=--release` from a clean checkout, which write the views and the record and judge them. Release 1.0 stays buildable from commit 62af31c.
 
 ## Using it
 
@@ -84,7 +83,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make register-activity` | The load-enable duty of every register bank on the testbench's `workload` run, which chose the banks behind register clock gates |
 | `make check-views` | Every arc of the six Liberty views against the routed block's own timing, with its bars |
 
-The own checks are `clock-tree-final` (skew and insertion delay per domain), `scan-shift` (every chain), `four-state` (no control output unknown after reset), `check-crossing-resets` (design review case R7), `check-current-density` (the technology's DC limits, from the sign-off run's supply analysis), `check-reset-order` (design review case C4, the order of the reset at the crossing write stages at the slow and fast corners), `check-views` (the Liberty views against the block's timing) and `check-floorplan` (utilization over the L, notch, macros, pins, layers, chains). Each fails when its input is missing, and each has a planted fault in `tests/cases/` that it is seen to catch.
+The own checks are `clock-tree-final` (skew and insertion delay per domain, over its registers and memories), `scan-shift` (every chain), `four-state` (no control output unknown after reset), `check-crossing-resets` (design review case R7), `check-current-density` (the technology's DC limits, from the sign-off run's supply analysis), `check-reset-order` (design review case C4, the order of the reset at the crossing write stages and the receive parser's capture stage at the slow and fast corners), `check-views` (the Liberty views against the block's timing) and `check-floorplan` (utilization over the L, notch, macros, pins, layers, chains). Each fails when its input is missing, and each has a planted fault in `tests/cases/` that it is seen to catch.
 
 `build/` is scratch; make a link from it to a folder of your own before a long run if you like.
 
