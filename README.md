@@ -14,7 +14,7 @@ Release 1.1 gates the clocks of the register banks that hold for most of the wor
 
 Run r28 laid out the first mends (commit d3d9f45) from a clean clone and ran the whole sign-off: `SIGNOFF OPEN vostok_dcv (not signed off): 29 passed; open: rebuilt, record`, DRC and LVS clean, 35.6 mW on the workload. Its own checks missed the link reset's order at the fast corner (-0.272 ns) and the views' `gate_extract` output transition. Run r29 laid out the head's RTL (commit 1b8d632) through the ECO and the views, without a sign-off run: the views' session read setup -0.531 ns at the slow corner on a register gate copy's enable, the core clock is 11 ps over its insertion limit, and the link order still misses (-0.352 ns). A delay of the link and acquisition clears behind their release replicas (`flow/reset_clear_delay.tcl`) took the link order to +0.456 ns on a routed copy of r28's database and is now in the flow; the next layout is to measure it.
 
-Six items stay open in `signoff/pending`: the committed views (`vostok_dcv:rebuilt`), the sign-off record (`vostok_dcv:record`), the head's setup (`vostok_dcv:slack`), the reset order (`reset_order`), the core clock tree (`clock_tree`) and the views' output transition (`check_views`). The bench's twelve runs take about 42 s together on an idle machine, over the 40 s that the specification's section Verification gives (44 to 62 s under load).
+Six items stay open in `signoff/pending`: the committed views (`vostok_dcv:rebuilt`), the sign-off record (`vostok_dcv:record`), the head's setup (`vostok_dcv:slack`), the reset order (`reset_order`), the core clock tree (`clock_tree`) and the views' output transition (`check_views`). The bench's twelve runs take about 42 s together on an idle machine, over the 40 s that `design.json` gives the sign-off command as their budget (44 to 62 s under load), which slows its gate-level simulation and mutant runs.
 
 The outline is frozen since release 1.0:
 
