@@ -33,7 +33,9 @@ The worst path in OpenSTA with the same extraction runs from ``u_frame_store/rem
 enable of a copy of a frame store write-data register gate, ``u_frame_store/g_ram[2].u_cg_wdata/u_cell_2``
 (-0.811 ns with its clock reconvergence pessimism). Its last 2.3 ns are a chain of repair buffers on
 the enable net that feeds the gate's copies, among them ``fanout25733``, an ``sg13g2_buf_1`` that drives
-0.204 pF with a slew of 1.04 ns. Run r28 met the same corner with +0.290 ns.
+0.204 pF with a slew of 1.04 ns. That buffer is not in the flow's database, so the timing ECO added
+it, and the ECO's own estimate of the nets that it made did not see the miss. Run r28 met the same
+corner with +0.290 ns.
 
 ``make clock-tree-final`` (slow corner, extracted):
 
@@ -67,6 +69,6 @@ trial went into the flow after this run (``flow/reset_clear_delay.tcl``, sourced
 Next
 ----
 
-A new layout of the head, with the clear delay, and a look at the repair of the register gate copies'
-enable nets, which set this run's worst setup path, before the ECO's extraction is trusted; then the
-sign-off run. This database is not a candidate for sign-off.
+A new layout of the head with the clear delay, after a look at the ECO's buffering of the register
+gate copies' enable nets, which set this run's worst setup path, and at a second extraction and repair
+round when the ECO's result misses setup; then the sign-off run. This database is not a candidate for sign-off.
