@@ -34,7 +34,9 @@ enable of a copy of a frame store write-data register gate, ``u_frame_store/g_ra
 (-0.811 ns with its clock reconvergence pessimism). Its last 2.3 ns are a chain of repair buffers on
 the enable net that feeds the gate's copies, among them ``fanout25733``, an ``sg13g2_buf_1`` that drives
 0.204 pF with a slew of 1.04 ns. That buffer is not in the flow's database, so the timing ECO added
-it, and the ECO's own estimate of the nets that it made did not see the miss. Run r28 met the same
+it, and the ECO's own estimate of the nets that it made did not see the miss. The ECO session reads
+the flow's extraction, which has no parasitics for the nets that the session's own repair creates,
+which is the likely cause; it was not checked in this run. Run r28 met the same
 corner with +0.290 ns.
 
 ``make clock-tree-final`` (slow corner, extracted):
