@@ -36,7 +36,9 @@ the enable net that feeds the gate's copies, among them ``fanout25733``, an ``sg
 0.204 pF with a slew of 1.04 ns. That buffer is not in the flow's database, so the timing ECO added
 it, and the ECO's own estimate of the nets that it made did not see the miss. The ECO session reads
 the flow's extraction, which has no parasitics for the nets that the session's own repair creates,
-which is the likely cause; it was not checked in this run. Run r28 met the same
+which is the cause. Timed with the flow's extraction in OpenSTA, the net that ``fanout25733`` drives
+carries 0.024 pF, its pins alone, against 0.204 pF in the sign-off extraction of the result, and the
+buffer takes 0.283 ns against 0.885 ns. Run r28 met the same
 corner with +0.290 ns.
 
 ``make clock-tree-final`` (slow corner, extracted):
