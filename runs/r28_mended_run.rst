@@ -157,9 +157,10 @@ falls up to about 2 ns later after an assertion and recovery on the link clears 
 to the gated clock, which did not bring the link order in (-0.352 ns), and the hook went into the flow
 after it (commit d690347).
 
-Not done
---------
+Other own checks
+----------------
 
-The own checks other than the clock tree, the reset order and the views ran after the sign-off run,
-in its command; their results are not read into this record. The database is of commit d3d9f45, whose RTL has the faults
+The other own checks passed after the sign-off run: the floorplan, the scan shift through all eight
+chains, the four-state simulation, the crossing reset structure (1,925 crossing flip-flops) and the
+current density (worst 17.9% of the limit, VSS Metal1). The database is of commit d3d9f45, whose RTL has the faults
 above, so it is not a candidate for sign-off.

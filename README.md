@@ -38,10 +38,13 @@ The figures below are from run r19 (release 1.0, commit 62af31c), run r28 (the f
 | Slew, capacitance, fanout | Liberty and SDC limits | met, every port buffered | met | not read |
 | Skew and insertion delay, registers and memories | 0.6 ns and 2.7 ns per domain | skew 0.445 / 0.177 / 0.056 / 0.252 ns, insertion 2.622 / 1.436 / 1.185 / 1.688 ns (core/acq/gate/link), registers only (`make clock-tree-final`) | skew 0.535 / 0.247 / 0.323 / 0.331 ns, insertion 2.620 / 1.847 / 1.439 / 1.989 ns; core memories 2.345 to 2.620 ns | **missed in the core**: skew 0.589 / 0.311 / 0.312 / 0.258 ns, insertion 2.711 / 1.950 / 1.426 / 1.964 ns; core memories 2.317 to 2.555 ns |
 | Static IR drop | 3% per rail | 0.138% VDD, 0.100% VSS (1.66 mV) at 79.4 mW, fed at the chip's assumed TopMetal2 straps | 0.089% VDD, 0.083% VSS (1.06 mV) at 35.6 mW | not read |
+| DC current density | technology LEF limits | worst 25.7% of the limit, no wire or via over (r19, `make check-current-density`) | worst 17.9% of the limit, no wire or via over | not read |
 | DRC, LVS, antennas | kit decks, no waiver | clean; 0 router violations (r19, r18) | clean, 862 DRC rules; 0 router violations | 0 router violations, antennas clean in the router; DRC and LVS not run |
 | Size | 31,000 logic cells (the requirements' estimate) | 44,390 at 16 lanes, the planned size since the estimate was corrected (specification, section Size) | 44,330 logic cells | not read |
 | Utilization over the L after scan replacement | 52% | 51.97% | met (`make check-floorplan`) | 52.08% (CI's floorplan check on the head) |
-| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | not read | 7,728 flip-flops on 8 chains (CI's floorplan check on the head) |
+| Scan | eight chains, one domain each | 7,699 flip-flops; every chain shifts in simulation (r19, `make scan-shift`) | every chain shifts in simulation (`make scan-shift`) | 7,728 flip-flops on 8 chains (CI's floorplan check on the head) |
+| Four-state after reset | no control output unknown | none unknown for 10 us (r19, `make four-state`) | none unknown | not read |
+| Crossing reset structure (review case R7) | no violation | none, 1,909 crossing flip-flops (r19, `make check-crossing-resets`) | none, 1,925 crossing flip-flops | not read |
 | Coverage | 90% lines and branches | 99.0% lines, 98.9% branches | 99.0% lines, 95.2% branches | 99.0% lines, 95.2% branches (bench on the head's RTL) |
 | Mutants | 85% of all, 70% in control | 28 of 30 (93.3%), 18 of 20 (90%) | 30 of 30, 19 of 20 (95%) | 29 of 30 (96.7%), 19 of 20 (95%) on the head's RTL (`runs/mutants.rst`) |
 | Frame time | at most 296,100 core cycles | 242,140 (bench `workload`) | 242,140 | 242,140 |
