@@ -162,5 +162,7 @@ Other own checks
 
 The other own checks passed after the sign-off run: the floorplan, the scan shift through all eight
 chains, the four-state simulation, the crossing reset structure (1,925 crossing flip-flops) and the
-current density (worst 17.9% of the limit, VSS Metal1). The database is of commit d3d9f45, whose RTL has the faults
-above, so it is not a candidate for sign-off.
+current density (worst 17.9% of the limit, VSS Metal1).
+
+The database is of commit d3d9f45, whose RTL has the faults above, so it is not a candidate for
+sign-off.
