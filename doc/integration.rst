@@ -662,9 +662,10 @@ around them.
        assertion synchronizer no later than the domain's clears reach the
        first write stage or the parser's capture stage. Both paths are inside
        the block and start at the same pin, so this needs nothing from you.
-       The constraints bound the first at 0.30 ns, and the own check
-       ``check-reset-order`` times the order at both corners (margin
-       +0.196 ns on ``rst_acq_n`` at the fast corner, run r19).
+       The constraints bound the first at 0.30 ns, delay cells hold the
+       second back, and the own check ``check-reset-order`` times the order
+       at both corners. The link order is still open (run r28, -0.272 ns at
+       the fast corner, before the delay cells).
    * - ``core_busy`` after an acquisition stop
      - See section The core rule.
    * - Source SDC needs the sign-off command
