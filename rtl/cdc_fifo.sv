@@ -12,6 +12,8 @@ module cdc_fifo #(
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_written,
+  output logic [WIDTH-1:0] wr_written_data,
 
   input  logic             rd_clk,
   input  logic             rd_por_n,
@@ -57,6 +59,8 @@ module cdc_fifo #(
   end
 
   assign write = push_stage2 & wr_cancel_n;
+  assign wr_written = write;
+  assign wr_written_data = data_stage2;
 
   // Write storage and pointer
   assign wr_bin_next = wr_bin + (ADDR+1)'(1);

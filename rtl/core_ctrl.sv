@@ -5,6 +5,7 @@ module core_ctrl
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          por_n,
   input  logic                          test_mode,
 
   input  logic                          run_level,
@@ -17,7 +18,6 @@ module core_ctrl
   input  logic [CHANNELS-1:0][4:0]      held_shift,
   input  logic [30:0]                   held_ceiling,
   input  logic [3:0]                    held_iterations,
-  input  logic [RUN_TAG_WIDTH-1:0]      held_run_tag,
 
   output logic [BINS-1:0]               cfg_pattern,
   output logic [3:0]                    cfg_extractions,
@@ -48,7 +48,10 @@ module core_ctrl
 
   output logic                          tx_push,
   output logic [TX_WIDTH-1:0]           tx_data,
-  input  logic                          tx_full
+  input  logic                          tx_full,
+  input  logic                          tx_written,
+  input  logic [TX_WIDTH-1:0]           tx_written_data,
+  output logic [RUN_END_COUNT_WIDTH-1:0] run_end_count
 );
 
   localparam int COUNTERS = 5;
@@ -67,7 +70,7 @@ module core_ctrl
   logic                           drop_load;
   logic                           drop_clk;
   logic                           event_clk;
-  logic [RUN_TAG_WIDTH-1:0]       run_tag;
+  logic                           run_end_written;
 
   logic                           run_end_pending;
   logic                           drop_pending;
@@ -148,7 +151,6 @@ module core_ctrl
       cfg_extractions <= '0;
       cfg_ceiling <= RESET_CEILING;
       cfg_iterations <= RESET_ITERATIONS;
-      run_tag <= '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         cfg_weight[channel] <= 16'd1;
         cfg_shift[channel] <= '0;
@@ -159,7 +161,6 @@ module core_ctrl
       cfg_shift <= held_shift;
       cfg_ceiling <= held_ceiling;
       cfg_iterations <= held_iterations;
-      run_tag <= held_run_tag;
     end
   end
 
@@ -205,7 +206,7 @@ module core_ctrl
     event_next = '0;
     if (run_end_pending) begin
       take_run_end = 1'b1;
-      event_next = {EVENT_RUN_END, (24 - RUN_TAG_WIDTH)'(0), run_tag, CAUSE_DROP_LIMIT};
+      event_next = {EVENT_RUN_END, 24'd0, CAUSE_DROP_LIMIT};
     end else if (drop_pending) begin
       take_drop = 1'b1;
       event_next = {EVENT_DROPPED, drop_total};
@@ -320,6 +321,21 @@ module core_ctrl
       tx_data = {1'b1, 1'b0, 1'b0, event_word};
     end else begin
       tx_data = {1'b0, spec_last, spec_first, spec_word};
+    end
+  end
+
+  // Count RUN_END events as they are written to the transmit crossing
+  // The link side reads the count at the run start, behind the start acknowledge, and matches it against the
+  // events that it takes, so a RUN_END that waits in the crossing past the end of its run ends no later run.
+  // Only power-on reset clears the count, like the crossing's pointers, and it steps with the pointer write.
+  assign run_end_written = tx_written & tx_written_data[TX_EVENT]
+                           & (tx_written_data[31:28] == EVENT_RUN_END);
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      run_end_count <= '0;
+    end else if (run_end_written) begin
+      run_end_count <= run_end_count + 1'b1;
     end
   end
 

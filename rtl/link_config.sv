@@ -35,6 +35,7 @@ module link_config
   input  logic                      acq_released,
   input  logic                      gate_released,
   input  logic                      acq_stop_ack,
+  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count,
 
   // Held configuration bus
   output logic [BINS-1:0]           cfg_pattern,
@@ -43,8 +44,7 @@ module link_config
   output logic [30:0]               cfg_ceiling,
   output logic [3:0]                cfg_iterations,
   output logic [15:0]               cfg_bin_width,
-  output logic [3:0]                cfg_epb,
-  output logic [RUN_TAG_WIDTH-1:0]  cfg_run_tag
+  output logic [3:0]                cfg_epb
 );
 
   typedef enum logic [2:0] {
@@ -63,7 +63,8 @@ module link_config
   logic                      run_gate_q;
   logic                      core_busy_q;
   logic [3:0]                cause_q;
-  logic [RUN_TAG_WIDTH-1:0]  run_tag_q;
+  logic [RUN_END_COUNT_WIDTH-1:0] run_end_base_q;
+  logic [RUN_END_COUNT_WIDTH-1:0] run_end_taken_q;
   logic                      ack_acq_q;
   logic                      acq_left;
 
@@ -105,6 +106,7 @@ module link_config
   logic                      write_ceiling;
   logic                      write_iterations;
   logic                      start;
+  logic                      run_end_taken;
   logic                      run_end_event;
   logic                      end_run;
   logic [3:0]                end_cause;
@@ -288,11 +290,30 @@ module link_config
     end
   end
 
+  // Match a RUN_END to the run in progress
+  // An event of an ended run can still wait in the transmit crossing. The core's count of RUN_END events
+  // written before the run is taken with the start acknowledge, and the run ends only on the event that
+  // follows exactly that many. The run's own core writes none before the acquisition side has joined.
+  assign run_end_taken = event_valid & (event_code == EVENT_RUN_END);
+  assign run_end_event = run_end_taken & (run_end_taken_q == run_end_base_q)
+                         & ((state_q == START_ACQ) | (state_q == START_GATE) | (state_q == RUNNING));
+
+  always_ff @(posedge clk or negedge por_n) begin
+    if (!por_n) begin
+      run_end_base_q <= '0;
+      run_end_taken_q <= '0;
+    end else begin
+      if ((state_q == START_CORE) & ack_core) begin
+        run_end_base_q <= run_end_count;
+      end
+      if (run_end_taken) begin
+        run_end_taken_q <= run_end_taken_q + 1'b1;
+      end
+    end
+  end
+
   // Pick the end cause
-  // Several causes in one cycle record the first in this order. A RUN_END counts only with the tag of the
-  // run in progress, because an event of an ended run can still wait in the transmit crossing.
-  assign run_end_event = event_valid & (event_code == EVENT_RUN_END)
-                         & (event_value[4 +: RUN_TAG_WIDTH] == run_tag_q);
+  // Several causes in one cycle record the first in this order.
 
   // Note an acquisition side that has left the run
   // It leaves on its own clock after a stop, and its acknowledge stays low, so a stop too short for the
@@ -368,13 +389,9 @@ module link_config
       run_gate_q <= 1'b0;
       core_busy_q <= 1'b0;
       cause_q <= CAUSE_POR;
-      run_tag_q <= '0;
       ack_acq_q <= 1'b0;
     end else begin
       ack_acq_q <= ack_acq;
-      if (start) begin
-        run_tag_q <= run_tag_q + 1'b1;
-      end
       state_q <= state_next;
       run_core_q <= ((state_next == START_CORE) & !expanding_q) | (state_next == START_ACQ)
                     | (state_next == START_GATE) | (state_next == RUNNING);
@@ -473,6 +490,5 @@ module link_config
   assign cfg_iterations = iterations_q;
   assign cfg_bin_width = bin_width_q;
   assign cfg_epb = epb_q;
-  assign cfg_run_tag = run_tag_q;
 
 endmodule

@@ -44,7 +44,7 @@ module link_top
   output logic [3:0]                cfg_iterations,
   output logic [15:0]               cfg_bin_width,
   output logic [3:0]                cfg_epb,
-  output logic [RUN_TAG_WIDTH-1:0]  cfg_run_tag,
+  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count,
 
   // Transmit FIFO read side
   input  logic                      tx_rd_valid,
@@ -127,7 +127,7 @@ module link_top
     .cfg_iterations(cfg_iterations),
     .cfg_bin_width (cfg_bin_width),
     .cfg_epb       (cfg_epb),
-    .cfg_run_tag   (cfg_run_tag)
+    .run_end_count (run_end_count)
   );
 
   link_tx_framer u_tx_framer (

@@ -96,7 +96,9 @@ module vostok_dcv
   logic [3:0]                     held_iterations;
   logic [15:0]                    held_bin_width;
   logic [3:0]                     held_extractions;
-  logic [RUN_TAG_WIDTH-1:0]       held_run_tag;
+  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count;
+  logic                           tx_written;
+  logic [TX_WIDTH-1:0]            tx_written_data;
 
   // Core configuration
   logic [BINS-1:0]                cfg_pattern;
@@ -493,7 +495,7 @@ module vostok_dcv
     .cfg_iterations(held_iterations),
     .cfg_bin_width (held_bin_width),
     .cfg_epb       (held_extractions),
-    .cfg_run_tag   (held_run_tag),
+    .run_end_count (run_end_count),
     .tx_rd_valid   (tx_rd_valid),
     .tx_rd_data    (tx_rd_data),
     .tx_rd_pop     (tx_rd_pop)
@@ -532,19 +534,21 @@ module vostok_dcv
     .WIDTH(EXT_WIDTH),
     .DEPTH(4)
   ) u_ext_fifo (
-    .test_mode  (test_mode),
-    .wr_clk     (gclk_acq),
-    .wr_por_n   (por_acq_n),
-    .wr_cancel_n(acq_assert_n),
-    .wr_push    (ext_push),
-    .wr_data    (ext_push_data),
-    .wr_full    (ext_full),
-    .rd_clk     (gclk_core),
-    .rd_por_n   (por_core_n),
-    .rd_cancel_n(core_assert_n),
-    .rd_valid   (ext_valid),
-    .rd_data    (ext_data),
-    .rd_pop     (ext_pop)
+    .test_mode      (test_mode),
+    .wr_clk         (gclk_acq),
+    .wr_por_n       (por_acq_n),
+    .wr_cancel_n    (acq_assert_n),
+    .wr_push        (ext_push),
+    .wr_data        (ext_push_data),
+    .wr_full        (ext_full),
+    .wr_written     (),
+    .wr_written_data(),
+    .rd_clk         (gclk_core),
+    .rd_por_n       (por_core_n),
+    .rd_cancel_n    (core_assert_n),
+    .rd_valid       (ext_valid),
+    .rd_data        (ext_data),
+    .rd_pop         (ext_pop)
   );
 
   // Carry spectrum words and events from core to link
@@ -552,25 +556,28 @@ module vostok_dcv
     .WIDTH(TX_WIDTH),
     .DEPTH(16)
   ) u_tx_fifo (
-    .test_mode  (test_mode),
-    .wr_clk     (gclk_core),
-    .wr_por_n   (por_core_n),
-    .wr_cancel_n(core_assert_n),
-    .wr_push    (tx_push),
-    .wr_data    (tx_data),
-    .wr_full    (tx_full),
-    .rd_clk     (gclk_link),
-    .rd_por_n   (por_link_n),
-    .rd_cancel_n(link_assert_n),
-    .rd_valid   (tx_rd_valid),
-    .rd_data    (tx_rd_data),
-    .rd_pop     (tx_rd_pop)
+    .test_mode      (test_mode),
+    .wr_clk         (gclk_core),
+    .wr_por_n       (por_core_n),
+    .wr_cancel_n    (core_assert_n),
+    .wr_push        (tx_push),
+    .wr_data        (tx_data),
+    .wr_full        (tx_full),
+    .wr_written     (tx_written),
+    .wr_written_data(tx_written_data),
+    .rd_clk         (gclk_link),
+    .rd_por_n       (por_link_n),
+    .rd_cancel_n    (link_assert_n),
+    .rd_valid       (tx_rd_valid),
+    .rd_data        (tx_rd_data),
+    .rd_pop         (tx_rd_pop)
   );
 
   // Control the core run and transmit
   core_ctrl u_core_ctrl (
     .clk               (gclk_core),
     .rst_n             (rst_core_n_rep[0]),
+    .por_n             (por_core_n),
     .test_mode         (test_mode),
     .run_level         (run_core_sync),
     .in_run            (core_in_run),
@@ -581,7 +588,6 @@ module vostok_dcv
     .held_shift        (held_shift),
     .held_ceiling      (held_ceiling),
     .held_iterations   (held_iterations),
-    .held_run_tag      (held_run_tag),
     .cfg_pattern       (cfg_pattern),
     .cfg_extractions   (cfg_extractions),
     .cfg_weight        (cfg_weight),
@@ -608,7 +614,10 @@ module vostok_dcv
     .spec_ready        (spec_ready),
     .tx_push           (tx_push),
     .tx_data           (tx_data),
-    .tx_full           (tx_full)
+    .tx_full           (tx_full),
+    .tx_written        (tx_written),
+    .tx_written_data   (tx_written_data),
+    .run_end_count     (run_end_count)
   );
 
   // Sum extractions into frames

@@ -17,10 +17,9 @@ package vostok_pkg;
   localparam int EXT_WIDTH = 140;
   localparam int TX_WIDTH = 35;
 
-  // Run tag in RUN_END events
-  // The tag counts run starts modulo 32, so a RUN_END left in the transmit crossing ends none of the next
-  // 31 runs.
-  localparam int RUN_TAG_WIDTH = 5;
+  // Count of RUN_END events written to the transmit crossing
+  // The count wraps at 32, and the crossing holds at most 16 events, so counts of waiting events never meet.
+  localparam int RUN_END_COUNT_WIDTH = 5;
 
   // Receive opcodes
   localparam logic [3:0] OP_SET_PATTERN = 4'd1;

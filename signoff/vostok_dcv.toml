@@ -77,6 +77,11 @@ scheme = "qualified"
 from = ["u_link.u_config.cfg_*"]
 reason = "run settings, frozen in the link domain while a run is active and taken behind the synchronized run toggle"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.run_end_count*"]
+reason = "count of RUN_END events written to the transmit FIFO, which holds still from the core's run start until the acquisition side joins, taken by the link behind the synchronized start acknowledge"
+
 # Power
 # Release 1.0 drew 79.4 mW on the workload at the typical corner, 44.1 mW of it in the clock network and
 # 32.9 mW at the flip-flops' clock pins. Release 1.1 holds it to 45 mW, 43% less, with the same workload

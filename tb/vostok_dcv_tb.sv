@@ -2782,13 +2782,15 @@ module vostok_dcv_tb;
       packet_before_link_stop(1'b1);
     endtask
 
-    // A RUN_END left in the transmit FIFO by an ended run, then the next run
+    // A RUN_END left in the transmit FIFO by an ended run, then a later run
     // The host holds lnk_tx_ready low 12 words before the end of a pair 3 packet, so that the spectrum words and the
-    // events of a DROP_LIMIT end, four of them, fill the 16-entry FIFO and no event waits in the core.
-    static task stale_run_end(string label);
+    // events of a DROP_LIMIT end, four of them, fill the 16-entry FIFO and no event waits in the core. Between the
+    // two runs the host may start and stop empty runs, each stopped before its first extraction.
+    static task stale_run_end(string label, int empty_runs);
       int position;
       int old_frames;
       real resumed;
+      longint accepted;
 
       // Hold the host partway through the last pair of a frame
       start_run();
@@ -2815,9 +2817,24 @@ module vostok_dcv_tb;
       malformed_at.delete();
       note($sformatf("%s: run stopped, core_busy low with the host still held", label));
 
+      // Start and stop empty runs
+      // Two to four idle link cycles between the headers stop each run before the gate sequencer joins it.
+      for (int empty = 0; empty < empty_runs; empty++) begin
+        accepted = rx_accepted;
+        send(header(OP_RUN, 1));
+        while (rx_accepted == accepted)
+          @(posedge clk_link);
+        cycles(LINK, 2 + $urandom_range(2));
+        send(header(OP_RUN, 0));
+        send_all();
+        wait_busy_low($sformatf("%s, empty run %0d", label, empty + 1), 20);
+      end
+      if (empty_runs > 0)
+        note($sformatf("%s: %0d empty runs started and stopped with the host still held", label, empty_runs));
+
       // Start the next run, then let the host take the rest of the old packet
       start_run();
-      #(3700.0);
+      #(empty_runs > 0 ? 1700.0 : 3700.0);
       gate_end_allowed = 1'b1;
       ready_mode = READY_ALWAYS;
       @(posedge clk_link);
@@ -2903,7 +2920,8 @@ module vostok_dcv_tb;
       zero_window = 1'b0;
       check_status("core reset in a gap", STATE_IDLE, CAUSE_CORE_RESET, 0, -1, 0, -1, 0);
       note($sformatf("core reset in a gap: %0d extractions dropped before it", counter_delta(4)));
-      stale_run_end("RUN_END left by the run before");
+      stale_run_end("RUN_END left by the run before", 0);
+      stale_run_end("RUN_END left 32 runs before", 31);
     endtask
 
     // -------------------------------------------------------------------------
