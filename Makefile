@@ -99,6 +99,12 @@ ECO_EXTRACTION = $(WORK)/signoff_pre_eco
 ECO_SPEF = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
            ECO_SPEF_FAST=$(CURDIR)/$(ECO_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
            ECO_ROUTE_DRC=$(CURDIR)/$(WORK)/reports/ihp-sg13g2/vostok_dcv/base/5_route_drc.rpt
+# A check round then reads the sign-off command's extraction of the ECO's result, in which the nets that
+# the ECO made have their wires, and repairs what is still missed.
+ECO_CHECK_EXTRACTION = $(WORK)/signoff_eco_check
+ECO_CHECK_SPEF = ECO_SPEF_SLOW=$(CURDIR)/$(ECO_CHECK_EXTRACTION)/parasitics/slow_1p08V_125C.spef \
+                 ECO_SPEF_FAST=$(CURDIR)/$(ECO_CHECK_EXTRACTION)/parasitics/fast_1p32V_m40C.spef \
+                 ECO_ROUTE_DRC=$(CURDIR)/$(WORK)/reports/ihp-sg13g2/vostok_dcv/eco/6_eco_drc.rpt
 eco: finish
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_start.odb
@@ -109,6 +115,11 @@ eco: finish
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl $(ECO_SPEF)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	$(SIGNOFF) --only parasitics --out $(ECO_CHECK_EXTRACTION)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl $(ECO_CHECK_SPEF)
+	if test -f $(FINAL)/6_eco_check.changed; then \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc; \
+	fi
 
 # Hand-off views
 # The views read the sign-off command's own extraction of the ECO database, maximum RC at the slow

@@ -336,8 +336,8 @@ Run control and root gate mends
 Four faults of the RTL were mended after run r27: a ``RUN_END`` of an ended
 run ended the next one, a reset or acquisition stop inside a link stop was
 never seen, steady status polling held off the spectra, and a domain reset set
-the root gate's enable between clock edges. The mends (a run tag in
-``RUN_END``, ``sync_hold`` for the reset status and the acquisition stop, a
+the root gate's enable between clock edges. The mends (a count of ``RUN_END``
+events that ties each to its run, ``sync_hold`` for the reset status and the acquisition stop, a
 fair order of status and spectrum packets, and a stop controller without
 asynchronous set) were reviewed from the requirements and the specification
 alone, with cases worked edge by edge and checked in a simulation of the RTL.
@@ -395,10 +395,14 @@ clock runs, or a run's own ``RUN_END``.
        ``START_GATE`` or ``RUNNING``.
      - ``acq_stop``
    * - H5
-     - A ``RUN_END`` waits behind a spectrum word that the host does not take,
-       and the host starts and stops 32 runs without extractions. The tag
-       comes round, and the old event ends the new run.
-     - minor
-     - Not mended. Listed in the specification's Known limits. Carrying the
-       drop limit as a level instead of an event would remove it.
-     - not covered
+     - With a run tag that counts run starts modulo 32, a ``RUN_END`` waits
+       behind a spectrum word that the host does not take, and the host
+       starts and stops 31 runs without extractions. The tag comes round, and
+       the old event ends the 32nd run.
+     - serious
+     - The tag is replaced by a count of ``RUN_END`` events written to the
+       transmit FIFO, which the link takes with the start acknowledge and
+       matches against its own count of consumed events. Runs without events
+       do not move the count, and the FIFO holds fewer events than the count
+       wraps at.
+     - ``between_runs``

@@ -785,9 +785,9 @@ An event word holds its code in bits 31:28 and a value in bits 27:0.
      - ``extractions_dropped`` + value
    * - 4
      - ``RUN_END``
-     - cause (6, ``DROP_LIMIT``) in bits 3:0, run tag in bits 8:4
-     - the run ends with that cause if the tag is that of the run in
-       progress, and otherwise nothing happens
+     - cause (6, ``DROP_LIMIT``) in bits 3:0
+     - the run ends with that cause if the event is the run's own, and
+       otherwise nothing happens
    * - 5
      - ``CORE_RESTART``
      - 0
@@ -808,11 +808,15 @@ which they arose: ``CORE_RESTART``, ``RUN_END``, ``DROPPED``,
 2^27, the frame store stops taking extractions until the events have left. No
 event is lost except to a core reset.
 
-The link run control counts run starts modulo 32 and hands the count to the
-core as the run tag, with the other settings. The core puts the tag of its run
-into every ``RUN_END``, so a ``RUN_END`` that is still in the crossing when its
-run has ended does not end the next 31 runs (Vostok-DCV specification,
-section Known limits).
+A ``RUN_END`` can still wait in the crossing when its run has ended and later
+runs have started. The core counts the ``RUN_END`` events that enter the
+transmit FIFO, modulo 32, and the link run control takes that count with the
+core's start acknowledge. It also counts the ``RUN_END`` events that it
+consumes, and a run's own event is the one consumed when that count equals the
+count taken at the start. Every other ``RUN_END`` is counted and has no other
+effect. Both counts are cleared only by the power-on reset, and the FIFO holds
+at most 16 events, so the counts of two events that wait together never meet,
+however many runs start and end meanwhile.
 
 
 Where requests meet

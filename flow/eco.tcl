@@ -25,15 +25,8 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Read the record of the routed database
-# A net whose pins changed in either session, or that touches a cell that moved or was resized, loses
-# its wires and is routed again; every other wire stays as it is.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
+# The shift session wrote it before any change, so the changes of all three sessions count.
+source flow/eco_reroute.tcl
 set before_nets {}
 set before_cells {}
 set record [open $::env(RESULTS_DIR)/6_eco_start.record]
@@ -100,94 +93,12 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Unroute what changed
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set changed $name 1
-  }
-}
-# Unroute every net on a macro pin or a block pin too
-# The router's stored access to these off-grid pins has diagonal pieces, which it cannot read back
-# (DRT-1010), so those nets are routed again as well.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set off_grid [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set off_grid 1
-    }
-  }
-  if {$off_grid} {
-    dict set changed [$net getName] 1
-  }
-}
-# Unroute the nets that the flow's router left in violation
-# The router can end its passes with a few shorts that it no longer moves, such as three frame store
-# read nets on one TopMetal1 track over an SRAM (run r13). Unrouted here, they get new global routes.
-set left 0
-set report [open $::env(ECO_ROUTE_DRC)]
-while {[gets $report line] >= 0} {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  foreach source [lrange [split [string trim $line]] 1 end] {
-    if {![regexp {^net:(.+)$} $source -> name]} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "ECO: net $name of the routing report is not in the database"
-    }
-    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $changed $name]} {
-      dict set changed $name 1
-      incr left
-    }
-  }
-}
-close $report
-puts "ECO: $left more nets from the flow's routing violations"
-set unrouted 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "ECO: [dict size $changed] nets changed or on off-grid pins, $unrouted of them unrouted"
+eco_unroute_changed $before_nets $before_cells $::env(ECO_ROUTE_DRC)
 global_route -end_incremental
 stripe_blockages_remove
 
 # Route again, repair antennas and fill
-# The antenna repair runs up to the flow's number of rounds: after one round, two nets were still over
-# the rule (run r27, trial H).
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_route_and_fill $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(REPORTS_DIR)/6_eco_antennas.log
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

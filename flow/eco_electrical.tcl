@@ -33,24 +33,7 @@ close $report
 puts "Electrical: [llength [lsort -unique $pins]] pins over a slew or capacitance limit"
 
 # Find the driver of each such pin's net
-# The report names an instance with brackets as the database does, but without their escapes.
-proc pin_net {block name} {
-  set index [string last / $name]
-  if {$index < 0} {
-    set bterm [$block findBTerm $name]
-    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-  }
-  set inst_name [string range $name 0 [expr {$index - 1}]]
-  set term [string range $name [expr {$index + 1}] end]
-  foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm $term]
-      return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    }
-  }
-  return "NULL"
-}
+source flow/eco_reroute.tcl
 set drivers {}
 foreach name [lsort -unique $pins] {
   set net [pin_net $block $name]

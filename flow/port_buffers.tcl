@@ -4,7 +4,7 @@
 # The flow's buffer_ports leaves out inputs under case analysis (scan_en, test_mode) and ports that are
 # unconnected or tied until the chains are stitched (scan_in, scan_out), so these get theirs here. An
 # input port's loads move behind the buffer. An output port takes the buffer's output, and the buffer
-# takes the net that drove the port. The buffer starts at the pin and is legalized with the rest.
+# takes the net that drove the port.
 proc buffer_port {name master} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -33,14 +33,20 @@ proc buffer_port {name master} {
     [$buffer findITerm X] connect $buffered
   }
 
-  # Start the buffer at the pin, inside the core
+  place_at_pin $buffer $bterm
+  return $buffered
+}
+
+# Start a cell at a pin, inside the core
+# Legalization moves it to the nearest free site.
+proc place_at_pin {inst bterm} {
+  set block [ord::get_db_block]
   set core [$block getCoreArea]
   set pin [$bterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffered
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }

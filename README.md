@@ -10,7 +10,7 @@ The picture is the routed database after the timing ECO of run r28 (the power wo
 
 Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0). The head of main carries the work toward release 1.1 and is **not signed off**.
 
-Release 1.1 gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads. It also mends four faults of the RTL of commit 4a38274 and three that the review of those mends found (design review, cases H1 to H5): a `RUN_END` of an ended run ends no later run, because it carries its run's tag; a reset or an acquisition stop that begins and ends while `clk_link` is held still ends the run, because the link run control takes them on the free-running link clock (`sync_hold`); status polling at any rate leaves the spectra going out; a domain reset opens the root clock gate on a clock edge; a packet finished before a link stop survives a link reset while the clock is held; the restart event after a core reset is pushed at the first edge; and a short acquisition stop ends the run also with a slow link clock. Each has a bench case that fails on the RTL before it. The reset order check now times the link reset at the receive parser, and the clock tree check judges the memory clock pins with the core's registers.
+Release 1.1 gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads. It also mends four faults of the RTL of commit 4a38274 and three that the review of those mends found (design review, cases H1 to H5): a `RUN_END` of an ended run ends no later run, however many runs lie between, because the link matches it to its run by a count of `RUN_END` events; a reset or an acquisition stop that begins and ends while `clk_link` is held still ends the run, because the link run control takes them on the free-running link clock (`sync_hold`); status polling at any rate leaves the spectra going out; a domain reset opens the root clock gate on a clock edge; a packet finished before a link stop survives a link reset while the clock is held; the restart event after a core reset is pushed at the first edge; and a short acquisition stop ends the run also with a slow link clock. Each has a bench case that fails on the RTL before it. The reset order check now times the link reset at the receive parser, and the clock tree check judges the memory clock pins with the core's registers.
 
 Run r28 laid out the first mends (commit d3d9f45) from a clean clone and ran the whole sign-off: `SIGNOFF OPEN vostok_dcv (not signed off): 29 passed; open: rebuilt, record`, DRC and LVS clean, 35.6 mW on the workload. Its own checks missed the link reset's order at the fast corner (-0.272 ns) and the views' `gate_extract` output transition. Run r29 laid out the head's RTL (commit 1b8d632) through the ECO and the views, without a sign-off run: the views' session read setup -0.531 ns at the slow corner on a register gate copy's enable, the core clock is 11 ps over its insertion limit, and the link order still misses (-0.352 ns). A delay of the link and acquisition clears behind their release replicas (`flow/reset_clear_delay.tcl`) took the link order to +0.456 ns on a routed copy of r28's database and is now in the flow; the next layout is to measure it.
 
@@ -76,7 +76,7 @@ You need the tools of this machine: `signoff` (the project's sign-off command), 
 | `make model` | Tests of the Python reference model |
 | `make bench` | The twelve testbench runs, coverage and the mutant check under `signoff` |
 | `make synth` ... `make finish` | Flow stages into `build/orfs` (`WORK=` moves it) |
-| `make eco` | The timing ECO on the routed database, as the flow variant `eco`: shift hold, then the extracted slew and capacitance violators, then the functional repair and routing, each on the sign-off command's extraction |
+| `make eco` | The timing ECO on the routed database, as the flow variant `eco`: shift hold, then the extracted slew and capacitance violators, then the functional repair and routing, each on the sign-off command's extraction of the routed base, then a check round on its extraction of the ECO's own result, which resizes and adds hold buffers where that still misses |
 | `make views` | Hand-off views in `build/views`: GDS, LEF of the L, Liberty per mode (`func`, `shift`) and corner (slow, fast, typ), netlist, SPEF per corner from the sign-off command's extraction, and each mode's SDC resolved on the routed database and timed against its source |
 | `make views-commit` | Copies the LEF and the six Liberty views from `build/views` into `views/`, for the database that is signed off |
 | `make own-checks` | The project's own checks on the routed design and their planted faults |
