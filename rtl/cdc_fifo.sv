@@ -12,6 +12,7 @@ module cdc_fifo #(
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
+  output logic             wr_staged,
   output logic             wr_written,
   output logic [WIDTH-1:0] wr_written_data,
 
@@ -59,6 +60,7 @@ module cdc_fifo #(
   end
 
   assign write = push_stage2 & wr_cancel_n;
+  assign wr_staged = push_stage1 | push_stage2;
   assign wr_written = write;
   assign wr_written_data = data_stage2;
 

@@ -51,7 +51,7 @@ module core_ctrl
   input  logic                          tx_full,
   input  logic                          tx_written,
   input  logic [TX_WIDTH-1:0]           tx_written_data,
-  output logic [RUN_END_COUNT_WIDTH-1:0] run_end_count
+  output logic [RUN_END_COUNT_WIDTH-1:0] run_end_base
 );
 
   localparam int COUNTERS = 5;
@@ -71,6 +71,7 @@ module core_ctrl
   logic                           drop_clk;
   logic                           event_clk;
   logic                           run_end_written;
+  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count;
 
   logic                           run_end_pending;
   logic                           drop_pending;
@@ -151,6 +152,7 @@ module core_ctrl
       cfg_extractions <= '0;
       cfg_ceiling <= RESET_CEILING;
       cfg_iterations <= RESET_ITERATIONS;
+      run_end_base <= '0;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         cfg_weight[channel] <= 16'd1;
         cfg_shift[channel] <= '0;
@@ -161,6 +163,7 @@ module core_ctrl
       cfg_shift <= held_shift;
       cfg_ceiling <= held_ceiling;
       cfg_iterations <= held_iterations;
+      run_end_base <= run_end_count;
     end
   end
 
@@ -325,9 +328,10 @@ module core_ctrl
   end
 
   // Count RUN_END events as they are written to the transmit crossing
-  // The link side reads the count at the run start, behind the start acknowledge, and matches it against the
-  // events that it takes, so a RUN_END that waits in the crossing past the end of its run ends no later run.
-  // Only power-on reset clears the count, like the crossing's pointers, and it steps with the pointer write.
+  // The count is copied at the run start, and the link side takes the copy behind the start acknowledge and
+  // matches it against the events that it consumes, so a RUN_END that waits in the crossing past the end of
+  // its run ends no later run. Only power-on reset clears the count, like the crossing's pointers, and it
+  // steps with the pointer write.
   assign run_end_written = tx_written & tx_written_data[TX_EVENT]
                            & (tx_written_data[31:28] == EVENT_RUN_END);
 

@@ -7,7 +7,7 @@ module ingest_packer
   input  logic                 rst_n,
   input  logic                 run_level,
   input  logic                 was_stopped,
-  output logic                 in_run,
+  output logic                 acknowledge,
 
   input  logic [31:0]          ing_data,
   input  logic                 ing_valid,
@@ -15,11 +15,14 @@ module ingest_packer
 
   output logic                 push,
   output logic [EXT_WIDTH-1:0] push_data,
-  input  logic                 full
+  input  logic                 full,
+  input  logic                 staged
 );
 
   logic                  run_previous;
   logic                  run_start;
+  logic                  in_run;
+  logic                  in_run_next;
   logic                  accept;
   logic                  word_final;
   logic                  complete;
@@ -33,6 +36,7 @@ module ingest_packer
   // Detect the run start
   // The previous level resets high, so a domain reset never rejoins a run already in progress.
   assign run_start = run_level & !run_previous;
+  assign in_run_next = run_start | (in_run & run_level & !was_stopped);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -40,11 +44,19 @@ module ingest_packer
       in_run <= 1'b0;
     end else begin
       run_previous <= run_level;
-      if (run_start) begin
-        in_run <= 1'b1;
-      end else if (!run_level || was_stopped) begin
-        in_run <= 1'b0;
-      end
+      in_run <= in_run_next;
+    end
+  end
+
+  // Acknowledge the run until the crossing's write stages are empty
+  // A beat pushed at the edge that leaves the run waits in the write stages. With the clock held after
+  // that edge it would be written after the core has emptied the FIFO for the next run, and that run
+  // would take it, so the acknowledge falls only once the beat is written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= in_run_next | push | staged;
     end
   end
 

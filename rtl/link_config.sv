@@ -35,7 +35,7 @@ module link_config
   input  logic                      acq_released,
   input  logic                      gate_released,
   input  logic                      acq_stop_ack,
-  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count,
+  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_base,
 
   // Held configuration bus
   output logic [BINS-1:0]           cfg_pattern,
@@ -304,7 +304,7 @@ module link_config
       run_end_taken_q <= '0;
     end else begin
       if ((state_q == START_CORE) & ack_core) begin
-        run_end_base_q <= run_end_count;
+        run_end_base_q <= run_end_base;
       end
       if (run_end_taken) begin
         run_end_taken_q <= run_end_taken_q + 1'b1;

@@ -44,7 +44,7 @@ module link_top
   output logic [3:0]                cfg_iterations,
   output logic [15:0]               cfg_bin_width,
   output logic [3:0]                cfg_epb,
-  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count,
+  input  logic [RUN_END_COUNT_WIDTH-1:0] run_end_base,
 
   // Transmit FIFO read side
   input  logic                      tx_rd_valid,
@@ -127,7 +127,7 @@ module link_top
     .cfg_iterations(cfg_iterations),
     .cfg_bin_width (cfg_bin_width),
     .cfg_epb       (cfg_epb),
-    .run_end_count (run_end_count)
+    .run_end_base (run_end_base)
   );
 
   link_tx_framer u_tx_framer (

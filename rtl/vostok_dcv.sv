@@ -76,7 +76,8 @@ module vostok_dcv
   logic run_acq_sync;
   logic run_gate_sync;
   logic core_in_run;
-  logic acq_in_run;
+  logic acq_acknowledge;
+  logic ext_staged;
   logic gate_in_run;
   logic core_active;
   logic ack_core_sync;
@@ -96,7 +97,7 @@ module vostok_dcv
   logic [3:0]                     held_iterations;
   logic [15:0]                    held_bin_width;
   logic [3:0]                     held_extractions;
-  logic [RUN_END_COUNT_WIDTH-1:0] run_end_count;
+  logic [RUN_END_COUNT_WIDTH-1:0] run_end_base;
   logic                           tx_written;
   logic [TX_WIDTH-1:0]            tx_written_data;
 
@@ -395,7 +396,7 @@ module vostok_dcv
   sync_bit u_ack_acq_sync (
     .clk  (gclk_link),
     .rst_n(por_link_n),
-    .d    (acq_in_run),
+    .d    (acq_acknowledge),
     .q    (ack_acq_sync)
   );
 
@@ -495,7 +496,7 @@ module vostok_dcv
     .cfg_iterations(held_iterations),
     .cfg_bin_width (held_bin_width),
     .cfg_epb       (held_extractions),
-    .run_end_count (run_end_count),
+    .run_end_base (run_end_base),
     .tx_rd_valid   (tx_rd_valid),
     .tx_rd_data    (tx_rd_data),
     .tx_rd_pop     (tx_rd_pop)
@@ -520,13 +521,14 @@ module vostok_dcv
     .rst_n      (rst_acq_sync_n),
     .run_level  (run_acq_sync),
     .was_stopped(acq_was_stopped),
-    .in_run     (acq_in_run),
+    .acknowledge(acq_acknowledge),
     .ing_data   (ing_data),
     .ing_valid  (ing_valid),
     .ing_last   (ing_last),
     .push       (ext_push),
     .push_data  (ext_push_data),
-    .full       (ext_full)
+    .full       (ext_full),
+    .staged     (ext_staged)
   );
 
   // Carry extractions from acquisition to core
@@ -541,6 +543,7 @@ module vostok_dcv
     .wr_push        (ext_push),
     .wr_data        (ext_push_data),
     .wr_full        (ext_full),
+    .wr_staged      (ext_staged),
     .wr_written     (),
     .wr_written_data(),
     .rd_clk         (gclk_core),
@@ -563,6 +566,7 @@ module vostok_dcv
     .wr_push        (tx_push),
     .wr_data        (tx_data),
     .wr_full        (tx_full),
+    .wr_staged      (),
     .wr_written     (tx_written),
     .wr_written_data(tx_written_data),
     .rd_clk         (gclk_link),
@@ -617,7 +621,7 @@ module vostok_dcv
     .tx_full           (tx_full),
     .tx_written        (tx_written),
     .tx_written_data   (tx_written_data),
-    .run_end_count     (run_end_count)
+    .run_end_base      (run_end_base)
   );
 
   // Sum extractions into frames

@@ -53,7 +53,7 @@ reason = "Gray-coded FIFO pointers; the top bit of a binary pointer equals the G
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.u_config.run_core", "u_link.u_config.run_acq", "u_link.u_config.run_gate", "u_core_ctrl.in_run", "u_core_ctrl.core_active", "u_ingest_packer.in_run", "u_gate_sequencer.in_run", "u_stop_acq.stop_ack"]
+from = ["u_link.u_config.run_core", "u_link.u_config.run_acq", "u_link.u_config.run_gate", "u_core_ctrl.in_run", "u_core_ctrl.core_active", "u_ingest_packer.acknowledge", "u_gate_sequencer.in_run", "u_stop_acq.stop_ack"]
 reason = "run toggles and their acknowledges, and status levels read by the link, each a single bit that changes once per handshake"
 
 [[crossing]]
@@ -79,8 +79,8 @@ reason = "run settings, frozen in the link domain while a run is active and take
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_ctrl.run_end_count*"]
-reason = "count of RUN_END events written to the transmit FIFO, which holds still from the core's run start until the acquisition side joins, taken by the link behind the synchronized start acknowledge"
+from = ["u_core_ctrl.run_end_base*"]
+reason = "count of RUN_END events written to the transmit FIFO before the run, copied when the core enters the run and taken by the link behind the synchronized start acknowledge"
 
 # Power
 # Release 1.0 drew 79.4 mW on the workload at the typical corner, 44.1 mW of it in the clock network and
