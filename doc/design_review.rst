@@ -336,13 +336,16 @@ Run control and root gate mends
 Four faults of the RTL were mended after run r27: a ``RUN_END`` of an ended
 run ended the next one, a reset or acquisition stop inside a link stop was
 never seen, steady status polling held off the spectra, and a domain reset set
-the root gate's enable between clock edges. The mends (a count of ``RUN_END``
-events that ties each to its run, ``sync_hold`` for the reset status and the acquisition stop, a
+the root gate's enable between clock edges. The mends (a run tag in
+``RUN_END``, ``sync_hold`` for the reset status and the acquisition stop, a
 fair order of status and spectrum packets, and a stop controller without
 asynchronous set) were reviewed from the requirements and the specification
 alone, with cases worked edge by edge and checked in a simulation of the RTL.
-The review could not break the fair order, the held status while the link
-clock runs, or a run's own ``RUN_END``.
+That review gave H1 to H5 and could not break the fair order or the held
+status while the link clock runs. The count of ``RUN_END`` events that
+replaced the run tag for H5 was reviewed the same way. That review gave H6 and
+H7 and could not break the count otherwise, with core, link and power-on
+resets, clock stops and several causes in one cycle worked through.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +409,26 @@ clock runs, or a run's own ``RUN_END``.
        do not move the count, and the FIFO holds fewer events than the count
        wraps at.
      - ``between_runs``
+   * - H6
+     - A beat is pushed into the extraction FIFO at the acquisition edge that
+       leaves a run, and ``clk_acq`` is held right after it. The
+       acknowledge has fallen, ``DRAIN`` ends, and the core empties the FIFO
+       for the next run before the beat is written. The next run takes the
+       beat as its first extraction, and every frame is one extraction off.
+     - serious
+     - The acquisition acknowledge stays high while a beat is in the write
+       stages (``cdc_fifo`` output ``wr_staged``), so the beat is written
+       before ``DRAIN`` ends.
+     - Not covered. No bench case times a push to that edge from the ports.
+       Shown in a review simulation that placed the beat in the write stage,
+       on the RTL before the mend.
+   * - H7
+     - With the beat of H6 carrying a saturated drop count and slow clocks,
+       the new run's core writes a ``RUN_END`` after its acknowledge and
+       before the link takes the live count. The link takes a count that
+       includes the run's own event, ignores it, and the run never ends.
+     - minor
+     - The core copies the count when it enters the run, and the link takes
+       the copy, which changes only with the acknowledge. H6 removes the
+       early event itself.
+     - As H6, shown in the review simulation only.

@@ -810,8 +810,8 @@ event is lost except to a core reset.
 
 A ``RUN_END`` can still wait in the crossing when its run has ended and later
 runs have started. The core counts the ``RUN_END`` events that enter the
-transmit FIFO, modulo 32, and the link run control takes that count with the
-core's start acknowledge. It also counts the ``RUN_END`` events that it
+transmit FIFO, modulo 32, and copies the count when it enters a run. The link
+run control takes the copy with the core's start acknowledge. It also counts the ``RUN_END`` events that it
 consumes, and a run's own event is the one consumed when that count equals the
 count taken at the start. Every other ``RUN_END`` is counted and has no other
 effect. Both counts are cleared only by the power-on reset, and the FIFO holds
