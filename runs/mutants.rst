@@ -85,3 +85,9 @@ the survivors are these two:
    * - 99
      - ``close_frame && close_handoff`` inverted as the condition that latches the incomplete flag
      - Survives, as mutant 100 above.
+
+The count of ``RUN_END`` events and the acquisition acknowledge that waits for the write stages
+(commit 9dc2df4) changed the draw. The check caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic (96.7% and 95%), coverage read 99.0% of lines and 95.2% of branches, and the bench's
+twelve runs took 42 s under load. The survivors are mutant 26 above and the incomplete flag's
+condition, numbered 100 again in this draw.
