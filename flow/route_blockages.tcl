@@ -1,4 +1,18 @@
-# Routing blockages over the memories
+# Memories before global routing
+
+# Let legalization move the memory read registers
+# They are FIRM from before global placement, so that the placer leaves them in front of their SRAM
+# pins (flow/memory_registers.tcl). Repair at global route upsized one into its neighbour, and the
+# detailed placer, which moves no FIRM cell, left the overlap and stopped the stage (run r30). From here
+# on they are PLACED, and legalization moves such a register by a site or two.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Released $released memory read registers for legalization"
 
 # Keep signal wires off Metal4 over each SRAM
 # The macros' supply pins run upright on Metal4 across their whole height, with the Metal5 straps'
