@@ -72,7 +72,11 @@ def run(command, log, timeout, echo=False):
 def name(token):
     """Net or instance name without the escape and its closing space."""
     token = token.strip()
-    return token[1:] if token.startswith("\\") else token
+    if not token.startswith("\\"):
+        return token
+    # An escaped bus takes its bit select after the closing space
+    match = re.fullmatch(r"\\(\S+)\s*(\[\d+\])?", token)
+    return match.group(1) + (match.group(2) or "")
 
 
 def escaped(identifier):
@@ -81,8 +85,8 @@ def escaped(identifier):
 
 # Netlist reading
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
-ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s(?:\s*\[\d+\])?|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s(?:\s*\[\d+\])?|\S+)\s*=\s*(\\\S+\s(?:\s*\[\d+\])?|[^;\s]+)\s*;", re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 
 
