@@ -48,7 +48,7 @@ reason = "stop requests are asynchronous levels from the chip's clock controller
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ext_fifo.wr_gray", "u_ext_fifo.rd_gray", "u_ext_fifo.wr_bin[2]", "u_ext_fifo.rd_bin[2]", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_bin[4]"]
+from = ["u_ext_fifo.wr_gray", "u_ext_fifo.rd_gray", "u_ext_fifo.wr_bin[2]", "u_ext_fifo.rd_bin[2]", "u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_bin[4]", "u_tx_fifo.rd_bin[4]"]
 reason = "Gray-coded FIFO pointers; the top bit of a binary pointer equals the Gray one, and synthesis keeps one register for both"
 
 [[crossing]]
