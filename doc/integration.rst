@@ -13,10 +13,10 @@ function, the ports and the packets are in the Vostok-DCV specification and
 the Vostok-DCV interface specification.
 
 The block is signed off at release 1.0 (run r19, commit 62af31c). The head
-of main carries the power work toward release 1.1, register clock gates and
-new clock trees, and is not signed off. Its figures below come from run r23
-and are marked so, and those of release 1.0 stand beside them where they
-differ. Read section Known limits before you plan around them.
+of main carries the work toward release 1.1, the power work with register
+clock gates and new clock trees and the mends of the run control, and its
+layout is run r30. Its figures below come from run r30 and are marked so, and
+those of release 1.0 stand beside them where they differ. Read section Known limits before you plan around them.
 
 
 Outline and pins
@@ -111,13 +111,12 @@ writes from the routed database.
    * - Figure
      - Value
    * - Static IR drop, worst rail
-     - 0.073% of the supply (0.87 mV) in run r23, 0.138% (1.66 mV) in
+     - 0.073% of the supply (0.88 mV) in run r30, 0.138% (1.66 mV) in
        release 1.0, limit 3%
    * - Power at the typical corner, on the testbench's ``workload`` run
-     - 27.5 mW in run r23 (clock network 8.8, flip-flops 16.3,
-       combinational 1.3, SRAMs 1.1), 79.4 mW in release 1.0
+     - 35.7 mW in run r30, 79.4 mW in release 1.0
    * - Current density in straps and vias
-     - worst 15.3% of the technology's DC limit in run r23, 25.7% in
+     - worst 14.0% of the technology's DC limit in run r30, 25.7% in
        release 1.0
 
 The drop is the block's own, from the TopMetal1 pins to the cells. The drop
@@ -145,34 +144,33 @@ its root itself.
      - Period
      - Domain
      - Stopped by the chip
-     - Insertion delay, skew (r19; r23)
+     - Insertion delay, skew (r19; r30)
    * - ``clk_core``
      - 8.510 ns (117.5 MHz)
      - frame store, deconvolver, memories
      - between acquisition runs, while ``core_busy`` is low
-     - 2.622 ns, 0.445 ns; 3.446 ns, 1.215 ns
+     - 2.622 ns, 0.445 ns; 2.641 ns, 0.559 ns
    * - ``clk_acq``
      - 12.5 ns (80 MHz)
      - ingest
      - when the front end sleeps
-     - 1.436 ns, 0.177 ns; 1.897 ns, 0.476 ns
+     - 1.436 ns, 0.177 ns; 1.976 ns, 0.368 ns
    * - ``clk_gate``
      - 25.0 ns (40 MHz)
      - gate sequencer
      - with the ion source
-     - 1.185 ns, 0.056 ns; 1.368 ns, 0.259 ns
+     - 1.185 ns, 0.056 ns; 1.375 ns, 0.243 ns
    * - ``clk_link``
      - 20.0 ns (50 MHz)
      - configuration, run control, status, host link
      - when the link sleeps
-     - 1.688 ns, 0.252 ns; 2.061 ns, 0.219 ns
+     - 1.688 ns, 0.252 ns; 1.955 ns, 0.230 ns
 
 Insertion delay and skew are extracted values at the slow corner, over every
 register and memory clock pin of the domain. Release 1.0 is within the
-specification's limits of 2.7 ns and 0.6 ns on its registers. Run r28 met both
-in every domain, with the core's latest memory clock pin at 2.620 ns, and run
-r29, of the head's RTL, had the core 11 ps over the insertion limit, so the core
-latency that your tree must match is not settled yet.
+specification's limits of 2.7 ns and 0.6 ns on its registers. Run r30, of the
+head's RTL, meets both in every domain over registers and memories, with the
+core at 2.641 ns insertion and 0.559 ns skew.
 Below each root gate, 58 register clock gates (``sg13g2_slgcp_1``) stop the
 clock of register banks between their loads. They are listed in the
 Vostok-DCV specification, section Register clock gates. In shift mode the tester drives
@@ -543,11 +541,11 @@ alone. A run of all six views takes about 18 minutes on 3 threads.
      - The view prints it to 0.1 fF.
 
 The views of the head are written with the output ports unloaded, and on run
-r23 every arc of the typical and fast views is within its bar. The slow views
-of both modes fail on one value, the rise transition of ``gate_extract`` at
-74 fF, 5.15 ps from the block against the bar of 5 ps. Their setup, recovery,
-hold and clock tree arcs agree with the block within 0.01 ps, and clock to
-output within 94 ps of a bar of 268 ps (``core_busy`` at 2.4 pF, slow). The
+r30 every arc of all six views is within its bar. Each output port's buffer
+stands at its pin, so the port net that a view cannot model is short. Their
+setup, recovery, hold and clock tree arcs agree with the block within 0.01 ps,
+and clock to output within 83 ps of a bar of 268 ps (``core_busy`` at 2.4 pF,
+functional mode, slow corner, ``make check-views``). The
 figures below are from the release 1.0 database (commit 2c01a54, rebuilt
 with ``make views``, whose Liberty views equal those in ``views/``), written
 with the port loads on. The scalar arcs agree with the block in all six
@@ -664,8 +662,8 @@ around them.
        the block and start at the same pin, so this needs nothing from you.
        The constraints bound the first at 0.30 ns, delay cells hold the
        second back, and the own check ``check-reset-order`` times the order
-       at both corners. The link order is still open (run r28, -0.272 ns at
-       the fast corner, before the delay cells).
+       at both corners. Run r30 holds every order, the link's with 0.357 ns
+       to spare at the fast corner.
    * - ``core_busy`` after an acquisition stop
      - See section The core rule.
    * - Source SDC needs the sign-off command
