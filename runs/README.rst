@@ -255,6 +255,15 @@ estimate marks as overflowed.
      - 0 (global route)
      - flow's route 0 after round 5; ECO's 0 after round 5, antenna clean
      - not read
+   * - r30 closing run of the mends
+     - 9dc2df4, clean clone
+     - sign-off run with record (PASS) and own checks
+     - +0.280 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - 0 (global route)
+     - flow's route 0 after round 7; ECO's 0 after round 7, its check round's 0 after round 5, antenna clean
+     - 1.004 mm2
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -318,4 +327,6 @@ Records
   reset order check's link entry missed at the fast corner, and the clear delay trial.
 * ``r29_review_mends_run.rst``: the layout of the reviewed mends, with setup missed on a register gate
   copy's enable and the core insertion delay 11 ps over its limit.
+* ``r30_closing_run.rst``: the layout of the mends with the RUN_END count, the ECO's check round on the
+  extraction of its own result, and the record run.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.

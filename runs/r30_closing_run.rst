@@ -78,6 +78,57 @@ Synthesis kept the binary name for the bit that equals the Gray one, as it does 
 already listed, and the entry was added. With that, the committed views of this database and the
 closed pending rows (commit 1052029), the second run started.
 
+The second run, ``signoff run --record`` with 8 threads (1 h 38 min, most of it DRC), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS vostok_dcv: 30 passed; not applicable: frozen, levels, faults, record
+   slack  setup/func/slow_1p08V_125C   0.28047 ns, u_frame_store/remaining[3] to u_frame_store/g_ram[2].u_cg_wdata/u_cell_1/GATE
+          setup/func/fast_1p32V_m40C   0.16623 ns, rst_link_n to u_link/parser_meta_n/D
+          hold/func/fast_1p32V_m40C    0.011123 ns, u_frame_store/g_ram[2].wdata[23] to u_fs_ram_2/rdata[13]/SCD
+          setup/shift/slow_1p08V_125C  0.75601 ns
+   ir     drop/VDD 0.072917 % (at most 3), 0.875 mV;  drop/VSS 0.07 %, 0.84 mV
+   size   44392 cells (at most 93000), buffers and ties aside
+   drc    ran 862 KLayout rules, no marker; lvs clean
+   goals  power_mw 35.677 (at most 45), bench_frame_cycles 2.4214e+05, frame_cost_ratio 0.8957
+   rebuilt  0 entries differ in each of the six Liberty views, the LEF equal
+
+Power on the workload at the typical corner is 35.7 mW: 16.7 mW in the clock network, 16.6 mW in the
+flip-flops, 1.4 mW in other logic and 1.1 mW in the SRAMs. The record run writes
+``runs/signoff.csv``, so its ``record`` check has nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r28
+     - r29
+     - r30
+   * - Setup, func, slow
+     - +0.290 ns
+     - -0.531 ns (views' session)
+     - +0.280 ns
+   * - Hold, fast
+     - +0.029 ns
+     - not read
+     - +0.011 ns
+   * - Core clock insertion, skew
+     - 2.620, 0.535 ns
+     - 2.711, 0.589 ns
+     - 2.641, 0.559 ns
+   * - Link reset order, fast
+     - -0.272 ns
+     - -0.352 ns
+     - +0.357 ns
+   * - Views against the block
+     - ``gate_extract`` transition over its bar
+     - not run
+     - every arc within its bar
+   * - Power
+     - 35.6 mW
+     - not read
+     - 35.7 mW
+
 Own checks
 ----------
 
@@ -105,4 +156,24 @@ unknown from 232 ns to 10.2 us, and ``make check-floorplan`` read 52.10% over th
 The simulation measured all 984 flip-flops of the chain. The check's netlist reader matched no
 connection on a net named ``\u_ext_fifo/wr_written_data [130]``, an escaped bus from the extraction
 FIFO's new output port, so its trace of the chain stopped there. The reader now takes the bit select
-after an escaped name (commit af71806).
+after an escaped name (commit af71806). Run again on the same netlist, every chain passed, chain 5 with all 984
+flip-flops, and the planted faults were caught.
+
+``make check-reset-order`` read the views' extraction of the same database, since the own checks
+ran beside the sign-off run (``SPEF_DIR=build/orfs/signoff_views/parasitics``):
+
+.. code-block:: text
+
+   ORDER slow  rst_acq_n  raw reset to synchronizer   0.957  clears to write stage     1.311  margin   2.268  met
+   ORDER slow  rst_core_n raw reset to synchronizer   1.508  clears to write stage     0.562  margin   2.070  met
+   ORDER slow  rst_link_n raw reset to synchronizer   0.721  clears to capture stage   1.113  margin   1.833  met
+   ORDER fast  rst_acq_n  raw reset to synchronizer   0.384  clears to write stage     0.174  margin   0.558  met
+   ORDER fast  rst_core_n raw reset to synchronizer   0.672  clears to write stage    -0.131  margin   0.542  met
+   ORDER fast  rst_link_n raw reset to synchronizer   0.146  clears to capture stage   0.211  margin   0.357  met
+
+Both plants moved their reset's line to MISSED. ``make check-current-density`` read the sign-off run's
+supply analysis after it ended: worst use 14.04% of the limit (VSS, Metal1), no wire or cut over it.
+Every planted case of the own checks was caught. The stop regression passed over 16 seeds on the RTL
+of commit 9dc2df4.
+
+Not run: the release run under the release bars, which is the next step toward release 1.1.
