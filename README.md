@@ -12,7 +12,7 @@ Release 1.0 (commit 62af31c) is **signed off** at 79.4 mW (section Release 1.0).
 
 Release 1.1 gates the clocks of the register banks that hold for most of the workload (58 gates in front of 3,894 flip-flops, which the flow copies into one gate per leaf group of up to eight registers) and builds each domain's clock tree from its loads. It also mends four faults of the RTL of commit 4a38274 and those that the reviews of the mends found (design review, cases H1 to H7): a `RUN_END` of an ended run ends no later run, however many runs lie between, because the link matches it to its run by a count of `RUN_END` events; a reset or an acquisition stop that begins and ends while `clk_link` is held still ends the run, because the link run control takes them on the free-running link clock (`sync_hold`); status polling at any rate leaves the spectra going out; a domain reset opens the root clock gate on a clock edge; a packet finished before a link stop survives a link reset while the clock is held; the restart event after a core reset is pushed at the first edge; a short acquisition stop ends the run also with a slow link clock; and a beat pushed at the acquisition edge that leaves a run is written before the run ends, so no later run takes it. Each has a bench case that fails on the RTL before it, except the last (H6 and H7), which the bench cannot time from the ports and which a review simulation showed. The reset order check times the link reset at the receive parser, and the clock tree check judges the memory clock pins with the core's registers.
 
-Run r30 laid out commit 9dc2df4 from a clean clone, with the clear delay of the link and acquisition resets, the output port buffers at their pins, and a check round after the timing ECO that reads the sign-off command's extraction of the ECO's own result (`flow/eco_check.tcl`). That round found setup at +0.015 ns and nine slew, capacitance and fanout misses that the ECO's estimate had not seen, and mended them. `signoff run --record` with 8 threads then gave `SIGNOFF PASS vostok_dcv: 30 passed; not applicable: frozen, levels, faults, record` after 1 h 38 min, DRC (862 rules) and LVS clean, setup +0.280 ns and hold +0.011 ns, 35.7 mW on the workload, and every own check passed. Run r29's setup miss (-0.531 ns) came from the same blind spot of the ECO.
+Run r30 laid out the RTL of commit 9dc2df4 from a clean clone, with the flow of commit 37c1c4c from global routing on (`runs/r30_closing_run.rst`), and with the clear delay of the link and acquisition resets, the output port buffers at their pins, and a check round after the timing ECO that reads the sign-off command's extraction of the ECO's own result (`flow/eco_check.tcl`). That round found setup at +0.015 ns and nine slew, capacitance and fanout misses that the ECO's estimate had not seen, and mended them. `signoff run --record` with 8 threads then gave `SIGNOFF PASS vostok_dcv: 30 passed; not applicable: frozen, levels, faults, record` after 1 h 38 min, DRC (862 rules) and LVS clean, setup +0.280 ns and hold +0.011 ns, 35.7 mW on the workload, and every own check passed. Run r29's setup miss (-0.531 ns) came from the same blind spot of the ECO.
 
 Nothing is open in `signoff/pending`. The bench's twelve runs take 42 to 51 s under load, over the 40 s that `design.json` gives the sign-off command as their budget, which slows its gate-level simulation and mutant runs.
 
