@@ -13,7 +13,7 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
         check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted \
-        register-activity register-activity-planted
+        register-activity register-activity-planted check-antennas-gds check-antennas-gds-planted
 
 all: place
 
@@ -88,7 +88,7 @@ clock-tree: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl TIMING_STAGE=4_cts
 
 # What CI runs on every landing
-ci: model bench check-floorplan early check-crossing-resets-planted
+ci: model bench check-floorplan early check-crossing-resets-planted check-antennas-gds-planted
 
 # Timing ECO on the routed database
 # The repair runs as a flow variant of its own, so the routed base stays as the flow made it. It reads
@@ -255,6 +255,25 @@ check-views-planted:
 	grep "^FAIL setup to clk_acq ing_valid rise:" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log
 	test $$(grep -c "^FAIL setup\|^FAIL hold" $(WORK)/logs/ihp-sg13g2/vostok_dcv/eco/views_check_planted.log) -eq 1
 
+# Antennas on the GDS
+# The sign-off command's check_antennas sees of a memory only what its LEF states, so this check runs a
+# strict copy of the kit's antenna deck on the final GDS, with the metal and gates inside the memories.
+# It takes over half an hour.
+ANTENNA_DIR = build/antennas
+check-antennas-gds:
+	python3 scripts/check_antennas_gds.py --gds $(FINAL)/6_final.gds --top vostok_dcv --out $(ANTENNA_DIR)/final \
+	  --threads $(THREADS)
+
+# A memory pin with a 400 um wire must fail, and the same pin with a diode on the wire must pass
+check-antennas-gds-planted:
+	mkdir -p $(ANTENNA_DIR)
+	python3 tests/cases/antenna_planted.py --out $(ANTENNA_DIR)/planted.gds
+	python3 tests/cases/antenna_planted.py --diode --out $(ANTENNA_DIR)/protected.gds
+	python3 scripts/check_antennas_gds.py --gds $(ANTENNA_DIR)/planted.gds --top antenna_planted \
+	  --out $(ANTENNA_DIR)/planted --threads $(THREADS); test $$? -eq 1
+	python3 scripts/check_antennas_gds.py --gds $(ANTENNA_DIR)/protected.gds --top antenna_planted \
+	  --out $(ANTENNA_DIR)/protected --threads $(THREADS)
+
 # Planted faults that each own check must catch
 four-state-planted:
 	python3 scripts/four_state_sim.py --netlist $(NETLIST) --case tests/cases/four_state_no_reset.sed \
@@ -298,9 +317,10 @@ check-crossing-resets-planted:
 	python3 scripts/check_crossing_resets.py tests/cases/crossing_reset_planted.v --work build/r7; test $$? -eq 1
 
 OWN_CHECKS = check-floorplan clock-tree-final scan-shift four-state check-crossing-resets check-current-density \
-             check-reset-order check-views
+             check-reset-order check-views check-antennas-gds
 PLANTED_CHECKS = scan-shift-planted four-state-planted check-crossing-resets-planted \
-                 check-current-density-planted check-reset-order-planted check-views-planted
+                 check-current-density-planted check-reset-order-planted check-views-planted \
+                 check-antennas-gds-planted
 
 own-checks:
 	@mkdir -p build/own_checks
