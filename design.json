@@ -82,7 +82,8 @@
     "top": "vostok_dcv_tb",
     "files": [
       "tb/dcv_reference.sv",
-      "tb/vostok_dcv_tb.sv"
+      "tb/vostok_dcv_tb.sv",
+      "tb/frame_count_check.sv"
     ],
     "inc": [],
     "data": [

@@ -91,3 +91,15 @@ The count of ``RUN_END`` events and the acquisition acknowledge that waits for t
 control logic (96.7% and 95%), coverage read 99.0% of lines and 95.2% of branches, and the bench's
 twelve runs took 42 s under load. The survivors are mutant 26 above and the incomplete flag's
 condition, numbered 100 again in this draw.
+
+Frame count
+-----------
+
+A core that counts a frame when its third pair's spectrum leaves, with ``pair_count`` compared with 2
+in place of 3 where ``core_ctrl`` counts finished frames, passed every bench run, because the runs
+read ``frames_completed`` only as deltas at points where every frame had been sent whole. The bench's
+own check ``tb/frame_count_check.sv``, bound into the testbench, now takes the transmit words as the
+host takes them and fails any status packet that counts more frames than have had their fourth pair's
+spectrum sent whole since power-on. With that change applied, ``config`` fails at 369 us, when its
+steady status polling reads the count during a frame's fourth pair, and each of the twelve runs passes
+on the design. Both were run on Verilator builds made as the sign-off command builds the bench.
