@@ -14,6 +14,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Released $released memory read registers for legalization"
 
+# Protect the memory pins from antenna charge (flow/memory_diodes.tcl)
+source flow/memory_diodes.tcl
+
 # Keep signal wires off Metal4 over each SRAM
 # The macros' supply pins run upright on Metal4 across their whole height, with the Metal5 straps'
 # vias on them. Signal wires that the global router sent between those pins broke spacing and shorted
