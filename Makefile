@@ -13,7 +13,8 @@ SIGNOFF = signoff run signoff/vostok_dcv.toml -j $(THREADS) -D work=$(WORK)
         clock-tree-final scan-shift four-state check-crossing-resets scan-shift-planted \
         four-state-planted check-crossing-resets-planted check-current-density \
         check-current-density-planted check-reset-order check-reset-order-planted own-checks stops-regression stops-regression-planted \
-        register-activity register-activity-planted check-antennas-gds check-antennas-gds-planted
+        register-activity register-activity-planted check-antennas-gds check-antennas-gds-planted \
+        frame-count frame-count-planted
 
 all: place
 
@@ -35,6 +36,20 @@ stops-regression:
 stops-regression-planted:
 	python3 scripts/stops_regression.py --seeds 4 --jobs $(THREADS) --build build/stops_regression_planted \
 	  --case tests/cases/stops_full_flag.sed --case-file rtl/cdc_fifo.sv; test $$? -eq 1
+
+# Frame count
+# Every bench run again, with a check of its own bound into the testbench: no status packet may count
+# more frames in frames_completed than have had their fourth pair's spectrum sent whole.
+frame-count:
+	python3 scripts/frame_count.py --jobs $(THREADS) --build build/frame_count
+
+# A core that counts a frame after its third pair must fail the check
+frame-count-planted:
+	mkdir -p build/frame_count_planted_log
+	python3 scripts/frame_count.py --jobs $(THREADS) --build build/frame_count_planted \
+	  --case tests/cases/frame_count_third_pair.sed --case-file rtl/core_ctrl.sv \
+	  > build/frame_count_planted_log/run.log; test $$? -eq 1
+	grep "+test=config: FAIL .*frame count: status frames_completed" build/frame_count_planted_log/run.log
 
 # Load-enable duty of every register bank on the workload run, which ranks the banks for clock gating
 register-activity:
@@ -88,7 +103,8 @@ clock-tree: cts
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed_timing.tcl TIMING_STAGE=4_cts
 
 # What CI runs on every landing
-ci: model bench check-floorplan early check-crossing-resets-planted check-antennas-gds-planted
+ci: model bench frame-count frame-count-planted check-floorplan early check-crossing-resets-planted \
+    check-antennas-gds-planted
 
 # Timing ECO on the routed database
 # The repair runs as a flow variant of its own, so the routed base stays as the flow made it. It reads

@@ -82,8 +82,7 @@
     "top": "vostok_dcv_tb",
     "files": [
       "tb/dcv_reference.sv",
-      "tb/vostok_dcv_tb.sv",
-      "tb/frame_count_check.sv"
+      "tb/vostok_dcv_tb.sv"
     ],
     "inc": [],
     "data": [

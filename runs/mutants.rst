@@ -96,10 +96,15 @@ Frame count
 -----------
 
 A core that counts a frame when its third pair's spectrum leaves, with ``pair_count`` compared with 2
-in place of 3 where ``core_ctrl`` counts finished frames, passed every bench run, because the runs
-read ``frames_completed`` only as deltas at points where every frame had been sent whole. The bench's
-own check ``tb/frame_count_check.sv``, bound into the testbench, now takes the transmit words as the
-host takes them and fails any status packet that counts more frames than have had their fourth pair's
-spectrum sent whole since power-on. With that change applied, ``config`` fails at 369 us, when its
-steady status polling reads the count during a frame's fourth pair, and each of the twelve runs passes
-on the design. Both were run on Verilator builds made as the sign-off command builds the bench.
+in place of 3 where ``core_ctrl`` counts finished frames, passes every run of the testbench, because
+the runs read ``frames_completed`` only as deltas at points where every frame had been sent whole. The
+testbench is locked, and the sign-off command's design check refuses a bench that binds anything, so
+the test that was missing is a check of the project's own, ``tb/frame_count_check.sv``. ``make
+frame-count``, which CI runs, builds the testbench with the check bound in and runs all twelve runs.
+The check takes the transmit words as the host takes them and fails any status packet that counts
+more frames than have had their fourth pair's spectrum sent whole since power-on. All twelve runs pass
+on the design. With the change applied (``make frame-count-planted``, the case in
+``tests/cases/frame_count_third_pair.sed``), ``config`` fails at 369 us, when its steady status
+polling reads the count during a frame's fourth pair, and ``stops`` and ``resets`` fail as well. The
+sign-off command's mutant check does not see this check, so its figures stay those of the testbench
+alone.
