@@ -690,3 +690,7 @@ What was not checked
   against your clock tree.
 * The IR drop was computed only with the 150 um TopMetal2 straps described in
   section Supply, and not with the chip's own grid or its drop.
+* Antenna ratios were read on the block's own GDS, by the sign-off command
+  and by ``make check-antennas-gds``, which includes the metal and gates inside
+  the SRAMs. The wires that the chip adds to the block's pins are not in that
+  reading, so check the antennas of the port nets at chip level.

@@ -264,6 +264,15 @@ estimate marks as overflowed.
      - 0 (global route)
      - flow's route 0 after round 7; ECO's 0 after round 7, its check round's 0 after round 5, antenna clean
      - 1.004 mm2
+   * - r31 memory antenna diodes
+     - 9dc2df4 with the flow of 26a038d, new checkout
+     - sign-off run with record (PASS) and own checks
+     - +0.019 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 0 (global route)
+     - flow's route 0 after three antenna rounds; ECO's 0, its check round's 0; strict antenna check of the GDS clean
+     - 1.019 mm2
 
 From r06 on, WNS, TNS and hold are the sign-off command's, with extracted parasitics, propagated
 clocks and 5% OCV: setup in ``func`` at the slow corner, hold the worst of both modes at every corner.
@@ -329,4 +338,6 @@ Records
   copy's enable and the core insertion delay 11 ps over its limit.
 * ``r30_closing_run.rst``: the layout of the mends with the RUN_END count, the ECO's check round on the
   extraction of its own result, and the record run.
+* ``r31_memory_diodes_run.rst``: an antenna diode at every memory input and beside every gate that a memory
+  output drives, the strict antenna check of the GDS, and the record run.
 * ``mutants.rst``: the mutant check, its survivors and the tests they got.
